@@ -31,6 +31,7 @@ name = "ipe_tile"
 lef = "$tile_views/ipe_tile.lef"
 gds = "build/ipe_tile/6_final.gds"
 lib = { slow = "$tile_views/ipe_tile_ss.lib", typical = "$tile_views/ipe_tile_tt.lib", fast = "$tile_views/ipe_tile_ff.lib" }
+report = "build/ipe_tile/signoff_full/report.json"
 
 # test controls come from the chip's own flops beside the engine
 [[timing.port]]

@@ -292,6 +292,87 @@ foreach entry $chains {
   }
 }
 
+# Move each of the top's own scan ports along the south edge to the point nearest its chain's end
+# The chains are cut from one west-to-east order after placement, so a chain can start and end anywhere along
+# the strips. With the ports in two groups beside the west logic and the east strip, chain 105 started 568 um
+# from its scan_in port, and its SI pin missed setup in func mode by 28 ps after the tree stage.
+set port_spacing [dbu [setting TOP_SCAN_PORT_SPACING 0.48]]
+set clock_keepout [dbu 2.0]
+set m5_grid [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]]
+set edge_low [dbu 2.0]
+set edge_high [expr { [[$block getDieArea] xMax] - [dbu 2.0] }]
+proc south_pin_centres { skip } {
+  set centres {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [lsearch -exact $skip [$bterm getName]] >= 0 } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if { [$box yMin] == 0 } {
+        lappend centres [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [$bterm getName]]
+      }
+    }
+  }
+  return $centres
+}
+proc free_track_near { x taken } {
+  global m5_grid port_spacing clock_keepout edge_low edge_high
+  set index [lsearch -integer -bisect $m5_grid $x]
+  set index [expr { max(0, $index) }]
+  for { set step 0 } { $step < 2000 } { incr step } {
+    foreach candidate [list [expr { $index + $step }] [expr { $index - $step }]] {
+      if { $candidate < 0 || $candidate >= [llength $m5_grid] } {
+        continue
+      }
+      set track [lindex $m5_grid $candidate]
+      if { $track < $edge_low || $track > $edge_high } {
+        continue
+      }
+      set clear 1
+      foreach pin $taken {
+        lassign $pin centre name
+        set gap [expr { $name == "clk" ? $clock_keepout : $port_spacing }]
+        if { abs($centre - $track) < $gap } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear } {
+        return $track
+      }
+    }
+  }
+  error "no free M5 track on the south edge near x = [um $x] um"
+}
+set moved_ports {}
+foreach entry $chains {
+  lassign $entry bit order
+  lappend moved_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set taken [south_pin_centres $moved_ports]
+set port_moves {}
+foreach entry $chains {
+  lassign $entry bit order
+  foreach {name flop} [list "scan_in\[$bit\]" [lindex $order 0] "scan_out\[$bit\]" [lindex $order end]] {
+    lassign [$flop getLocation] flop_x flop_y
+    set track [free_track_near [expr { $flop_x + [[$flop getMaster] getWidth] / 2 }] $taken]
+    lappend taken [list $track $name]
+    set bterm [$block findBTerm $name]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set half_width [expr { ([$box xMax] - [$box xMin]) / 2 }]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr { $track - $half_width }] 0 [expr { $track + $half_width }] $height
+    $bpin setPlacementStatus PLACED
+    lappend port_moves [format "%s to x = %.3f um" $name [um $track]]
+  }
+}
+puts "[llength $port_moves] scan ports moved to their chains' ends on the south edge"
+
 # Buffer a scan port at its pin
 proc port_buffer_at { master bterm name } {
   set block [ord::get_db_block]

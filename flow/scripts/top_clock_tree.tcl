@@ -42,11 +42,15 @@ set core_bottom [[$block getCoreArea] yMin]
 # delay, that tree reached the gated registers 150 ps before the free ones at FF, and hold repair left 1,641
 # endpoints failing. With the insertion delay off, gates and registers share one tree, the gated registers come
 # out up to 200 ps late at SS, and hold repairs to within 4 ps.
+# The registers sit in the west and east strips beside the array. At the default unbalance ratio of 0.6 no branch
+# of a split may take more than 60% of its registers, so branch points over the tiles were handed strip registers
+# up to 300 um away. A ratio of 1.0 lets each register go to the nearer branch.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list $tree_buffers \
   -sink_clustering_enable \
+  -clustering_unbalance_ratio 1.0 \
   -balance_levels \
   -no_insertion_delay \
   -dont_use_dummy_load \
@@ -181,6 +185,231 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file dirname [info script]]/top_clock_report.tcl
 
+# Swap the clock gates to LVT
+# Every gated register sits a gate delay behind the free ones, and the LVT gate of the same footprint takes
+# about 8 ps of that back.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "ICGx4_ASAP7_75t_R" } {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+puts "$gate_count clock gates swapped to LVT"
+estimate_parasitics -placement
+
+# Clock arrival of an instance pin at the slow corner, in ps
+proc slow_arrival { iterm } {
+  set arrivals [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  if { ![dict exists $arrivals slow] } {
+    return ""
+  }
+  return [dict get $arrivals slow]
+}
+
+# Mean arrival of the flops below a leaf buffer or a gate, through the gate's own tree
+proc flop_mean { inst } {
+  set output [expr { [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y" }]
+  set nets [list [[$inst findITerm $output] getNet]]
+  set times {}
+  while { $nets != {} } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if { ![$iterm isInputSignal] } {
+        continue
+      } elseif { [string match SDFH* $master] } {
+        lappend times [slow_arrival $iterm]
+      } elseif { [string match BUF* $master] } {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  if { $times == {} } {
+    return ""
+  }
+  return [expr { [tcl::mathop::+ {*}$times] / double([llength $times]) }]
+}
+
+# List the free leaf buffers and the tree buffers above them, with their arrivals and places
+proc tree_cells { } {
+  sta::worst_slack -max
+  set leaves {}
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![string match clkbuf_* $name] || [behind_gate [[$inst findITerm A] getNet]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { [string match clkbuf_leaf* $name] } {
+      lappend leaves $inst
+    } elseif { [set arrival [slow_arrival [$inst findITerm Y]]] != "" } {
+      lappend sources [list $inst $arrival [um $x] [um $y]]
+    }
+  }
+  return [list $leaves $sources]
+}
+
+# Find the tree buffer within reach that lands a pin closest to the arrival it needs
+# A wire is taken at 0.35 ps/um. Each buffer takes a limited number of new loads, so its own registers move by
+# only a few ps.
+proc nearest_source { sources x y needed now radius fixed taken limit } {
+  set best ""
+  set best_miss 0
+  foreach source $sources {
+    lassign $source driver arrival source_x source_y
+    set distance [expr { abs($source_x - $x) + abs($source_y - $y) }]
+    set estimate [expr { $arrival + $fixed + 0.35 * $distance }]
+    set miss [expr { abs($estimate - $needed) }]
+    set name [$driver getName]
+    if { $distance < $radius && $estimate < $now - 10 && ($best == "" || $miss < $best_miss)
+         && (![dict exists $taken $name] || [dict get $taken $name] < $limit) } {
+      set best $driver
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
+# Aim every register at the mean arrival of the free ones
+lassign [tree_cells] leaves sources
+set free_times {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set pin [$inst findITerm CLK]
+    if { ![behind_gate [$pin getNet]] && [set time [slow_arrival $pin]] != "" } {
+      lappend free_times $time
+    }
+  }
+}
+set target [expr { [tcl::mathop::+ {*}$free_times] / [llength $free_times] }]
+puts [format "Free registers at %.1f ps on average" $target]
+
+# Move late leaves onto a nearer tree net
+# Leaves in the margins above and below the array are still fed through the channel, with wires of up to 200 um,
+# and their registers come out 90 ps after the rest. A leaf whose registers land more than 20 ps late moves onto
+# the tree net within 70 um that brings it closest, at most two leaves to a net.
+set taken [dict create]
+set moved 0
+foreach leaf $leaves {
+  set input [$leaf findITerm A]
+  set mean [flop_mean $leaf]
+  if { $mean == "" || $mean - $target < 20 } {
+    continue
+  }
+  set arrival [slow_arrival $input]
+  lassign [$leaf getLocation] x y
+  set source [nearest_source $sources [um $x] [um $y] [expr { $target - $mean + $arrival }] $arrival 70 0 $taken 2]
+  if { $source != "" } {
+    dict incr taken [$source getName]
+    $input disconnect
+    $input connect [[$source findITerm Y] getNet]
+    incr moved
+  }
+}
+puts "$moved late leaves moved to a nearer tree net"
+estimate_parasitics -placement
+
+# Give late clock gates an earlier tap
+# A gated register lands a gate and a small tree (about 75 ps) behind its gate, which the builder balanced with
+# the free registers. Gates within 20 um of each other are taken six at a time onto a new BUFx12 beside them,
+# fed from the tree buffer within 60 um that comes closest to the arrival they need, at most four taps to a buffer.
+lassign [tree_cells] leaves sources
+set late_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] || [set mean [flop_mean $inst]] == "" } {
+    continue
+  }
+  set input [$inst findITerm CLK]
+  set arrival [slow_arrival $input]
+  set needed [expr { $target - $mean + $arrival }]
+  if { $arrival - $needed > 15 } {
+    lassign [$inst getLocation] x y
+    lappend late_gates [list $input $needed [um $x] [um $y] $arrival]
+  }
+}
+set groups {}
+foreach gate [lsort -real -index 3 $late_gates] {
+  lassign $gate input needed x y arrival
+  set placed 0
+  for {set i 0} {$i < [llength $groups] && !$placed} {incr i} {
+    lassign [lindex $groups $i] group_x group_y members
+    if { abs($group_x - $x) + abs($group_y - $y) < 20 && [llength $members] < 6 } {
+      lset groups $i [list $group_x $group_y [linsert $members end $gate]]
+      set placed 1
+    }
+  }
+  if { !$placed } {
+    lappend groups [list $x $y [list $gate]]
+  }
+}
+set taken [dict create]
+set tap_count 0
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach group $groups {
+  lassign $group group_x group_y members
+  set needed [tcl::mathfunc::min {*}[lmap gate $members { lindex $gate 1 }]]
+  set now [tcl::mathfunc::max {*}[lmap gate $members { lindex $gate 4 }]]
+  set x [expr { [tcl::mathop::+ {*}[lmap gate $members { lindex $gate 2 }]] / [llength $members] }]
+  set y [expr { [tcl::mathop::+ {*}[lmap gate $members { lindex $gate 3 }]] / [llength $members] }]
+  set source [nearest_source $sources $x $y $needed $now 60 20 $taken 4]
+  if { $source == "" } {
+    continue
+  }
+  dict incr taken [$source getName]
+  set tap [odb::dbInst_create $block $tap_master gate_tap$tap_count]
+  $tap setLocation [dbu $x] [dbu $y]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block gate_tap${tap_count}_out]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[$source findITerm Y] getNet]
+  [$tap findITerm Y] connect $tap_net
+  foreach gate $members {
+    set input [lindex $gate 0]
+    $input disconnect
+    $input connect $tap_net
+  }
+  incr tap_count
+}
+puts "[llength $late_gates] late clock gates on $tap_count early taps"
+estimate_parasitics -placement
+
+# Delay early leaves by one BUFx4
+# The leaves nearest the branch points of the tree land their registers up to 50 ps before the mean. Each leaf
+# more than 25 ps early gets a BUFx4 ahead of it, which narrows the skew but leaves the latest registers where
+# they are.
+lassign [tree_cells] leaves sources
+set early {}
+foreach leaf $leaves {
+  set mean [flop_mean $leaf]
+  if { $mean != "" && $mean < $target - 25 } {
+    lappend early $leaf
+  }
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set early_count 0
+foreach leaf $early {
+  set input [$leaf findITerm A]
+  set name leaf_delay$early_count
+  set delay [odb::dbInst_create $block $delay_master $name]
+  lassign [$leaf getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set delay_net [odb::dbNet_create $block ${name}_out]
+  $delay_net setSigType CLOCK
+  [$delay findITerm A] connect [$input getNet]
+  $input disconnect
+  [$delay findITerm Y] connect $delay_net
+  $input connect $delay_net
+  incr early_count
+}
+puts "$early_count early leaves delayed"
+estimate_parasitics -placement
+
 # Balance the two trees at the slow corner
 # The tiles' registers sit a view's insertion delay behind their clock pins. Buffers go in ahead of whichever
 # tree is early, one at a time, until the mean arrivals of the two levels' registers meet within 15 ps.
@@ -231,7 +460,12 @@ unset_case_analysis [get_ports scan_en]
 # Sign-off holds scan_en constant in both modes, so its paths have no check there. Timed from a clk budget into
 # the reg_clk flops' SE pins, they read -592 ps and took most of the setup repair's effort.
 set_false_path -from [get_ports scan_en]
+
+# Buffer the test mode net with its case analysis lifted
+# Held at 0 by the SDC, test_mode was left unbuffered by repair and reached the clock gates' SE pins at 10 ns.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin [setting TOP_HOLD_MARGIN 10] -setup_margin 10
 detailed_placement

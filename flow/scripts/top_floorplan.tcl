@@ -27,8 +27,11 @@ set halo 1.08
 set strip 6.48
 set channel 8.64
 set channel_limit 10.0
-set west_width 48.384
-set east_width 43.2
+# The first global-route pass of run r12 overflowed on the vertical layers in two places where the strips were
+# full: the west logic beside the path memories' pins (56 to 63% of the area in cells) and the output stage's
+# 29 um strip east of the U-turn corridor. The west strip is 10.8 um and the east strip 17.28 um wider than there.
+set west_width 59.184
+set east_width 60.48
 set uturn_width 12.96
 
 # Size the die around two rows of tiles
@@ -220,10 +223,12 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Every lane bit climbs there from tile 7's east pins to tile 8's. With the output stage's registers packed
 # against the tiles in a 30 um strip, the first global route left 23,709 overflows, 92% of them in the strip, and
 # the router's overflow iterations then sent the clock nets round detours of up to 470 ps. The blockage starts east
-# of the rows' end caps, which fail the placement check inside it.
+# of the rows' end caps, ends west of the taps that the rows crossing the die get at the output stage's edge, and
+# spans only the tile rows, because taps and end caps inside it fail the placement check.
 set corridor_west [expr { $tile_east + $halo + 4 * $site_width }]
-set corridor [odb::dbBlockage_create $block [dbu $corridor_west] [dbu $row_height] \
-  [dbu $strip_west] [dbu [expr { $die_height - $row_height }]]]
-puts [format "U-turn corridor %.3f um wide east of x = %.3f um" [expr { $strip_west - $corridor_west }] $corridor_west]
+set corridor_east [expr { $strip_west - 4 * $site_width }]
+set corridor [odb::dbBlockage_create $block [dbu $corridor_west] [dbu $row0_y] \
+  [dbu $corridor_east] [dbu [expr { $row1_y + $tile_height }]]]
+puts [format "U-turn corridor %.3f um wide east of x = %.3f um" [expr { $corridor_east - $corridor_west }] $corridor_west]
 
 write_db $build_dir/top_1_floorplan.odb

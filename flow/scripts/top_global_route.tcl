@@ -45,7 +45,12 @@ unset_case_analysis [get_ports scan_en]
 # the reg_clk flops' SE pins, they read -592 ps and took most of the setup repair's effort.
 set_false_path -from [get_ports scan_en]
 note_step "Repair design"
+
+# Buffer the test mode net with its case analysis lifted
+# Held at 0 by the SDC, test_mode was left unbuffered by repair and reached the clock gates' SE pins at 10 ns.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 note_step "Repair setup"
 repair_timing -setup -setup_margin 10 -repair_tns 100
 note_step "Repair hold"
