@@ -29,4 +29,17 @@ module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & enable_latch;
 endmodule
+// Model the LVT gate that the top's clock stage swaps in
+module ICGx4_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK) enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
 /* verilator lint_on LATCH */
