@@ -318,6 +318,8 @@ estimate_parasitics -placement
 # A gated register lands a gate and a small tree (about 75 ps) behind its gate, which the builder balanced with
 # the free registers. Gates within 20 um of each other are taken six at a time onto a new BUFx12 beside them,
 # fed from the tree buffer within 60 um that comes closest to the arrival they need, at most four taps to a buffer.
+# A gate keeps its place when its enable has less slack than the tap would take. The enables of u_beat_gate's
+# copies cross the die, and tapped early they missed setup by up to 135 ps at global route.
 lassign [tree_cells] leaves sources
 set late_gates {}
 foreach inst [$block getInsts] {
@@ -327,7 +329,8 @@ foreach inst [$block getInsts] {
   set input [$inst findITerm CLK]
   set arrival [slow_arrival $input]
   set needed [expr { $target - $mean + $arrival }]
-  if { $arrival - $needed > 15 } {
+  set enable_slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+  if { $arrival - $needed > 15 && $enable_slack - ($arrival - $needed) >= [setting TOP_TAP_ENABLE_MARGIN 0] } {
     lassign [$inst getLocation] x y
     lappend late_gates [list $input $needed [um $x] [um $y] $arrival]
   }
