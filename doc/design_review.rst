@@ -141,8 +141,9 @@ specification (Model check of the update order).
        16 um pad, the M8 and M9 mesh covers the SRAMs, the SRAMs stand
        apart, and the tile's M6 power straps cross its band, which grows to
        40% of its height.
-     - signoff's ``ir`` at both levels in ``make signoff``. The script that
-       adds the two levels' drops is not written yet.
+     - signoff's ``ir`` at both levels in ``make signoff``, and ``make
+       check-physical-top``, which adds the two levels' drops. Neither has
+       run on a routed top yet.
    * - DR-11
      - A register read is given the edge-table port in cycle s - 2 of a
        reserved slot s. The lane read moves later, and for (0, 15) in its

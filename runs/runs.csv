@@ -11,3 +11,6 @@ r09,2026-12-22,9333ed2,ipe_tile,signoff FAIL (electrical),+0.0072,0.000,+0.0047 
 r10,2026-12-22,f836c65,ipe_tile,signoff PASS,+0.0072,0.000,+0.0050 FF,0,0,3310,25811,r10_tile_slew_eco.rst
 r11,2026-12-22,c4142f8,ipe_top,cts and global route (not converged),-0.0280,-0.028,-0.0038 FF,4714,,,48575,r11_top_first_pass.rst
 r12,2026-12-22,8e2db2d,ipe_top,cts and first global-route pass,-0.0153,-0.233,+0.0036 FF,19275,,,48600,r12_top_uturn_corridor.rst
+r13,2026-12-22,990600a,ipe_tile,signoff PASS (rebuilt from main),+0.0072,0.000,+0.0050 FF,0,0,3310,25811,r13_top_routed.rst
+r13,2026-12-22,f9fe835,ipe_top,global route (slack); detailed route stopped at 40 violations after 9 iterations,-0.1352,-0.431,+0.0038 FF,0,40,7791,46948,r13_top_routed.rst
+r14,2026-12-22,22b22a9 (scratch build),ipe_top,cts and global route,-0.0194,-0.051,-0.0031 FF,0,,,,r14_top_gate_enables.rst

@@ -16,14 +16,16 @@ schedules the sweeps and sends out the implied book. It is built on ASAP7 at
 ## Status
 
 The engine is not signed off. The tile is routed, has its GDS and hand-off
-views, and passes its whole sign-off (run r10, after an ECO that split one
-slow-slew net). The top has its clock trees on the routed tile's views, but
-its global route has not converged (run r11): the lanes' U-turn through the
-east strip left thousands of overflows, and the router's overflow
-iterations detoured the clock nets. The floorplan now keeps a corridor free
-of cells for the U-turn, which takes the lanes out of the congestion at the
-first global-route pass (run r12). The top has no routed database, GDS or
-sign-off report yet. The RTL is frozen at commit f5bc403 (see
+views, and passes its whole sign-off (run r10, rebuilt from main with the
+same figures in run r13). The top was rebuilt on those views in run r13
+with wider side strips, scan ports at their chains' ends and a clock tree
+that feeds late clock gates from earlier taps. Its global route converged
+with no overflow. Its detailed route came down from 25,329 violations to
+40 in nine iterations, and was then stopped by hand before it wrote a
+database, because the next iteration used 40 GB without removing any. The
+top therefore still has no routed database, GDS or sign-off report, and
+`make signoff` has not been run end to end. Run r14 judged the next change to the
+clock stage at global route. The RTL is frozen at commit f5bc403 (see
 doc/specification.rst, RTL freeze). The table gives each target against its
 measured figure, with the commit and run that made it. runs/runs.csv lists
 every run, and each record in runs/ gives the tool's lines.
@@ -35,6 +37,9 @@ every run, and each record in runs/ gives the tool's lines.
 | Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 68f4994, r07 |
 | Tile sign-off on the top's track grid | SIGNOFF PASS | FAIL on electrical only (7 pins, 322.2 ps at FF) | 9333ed2, r09 |
 | Tile sign-off after the slew ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks, worst slew 249.1 ps | f836c65, r10 |
+| Tile sign-off, rebuilt from main | SIGNOFF PASS | SIGNOFF PASS, 27 checks, the figures of r10 | 990600a, r13 |
+| Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | tile 6 chains, 2,890 flops, 0 errors (final netlist); top 115 chains, 56,532 flops, 0 errors (netlist of the global-route stage, not the final one) | 990600a, r13; 722f111, r13 |
+| Tile physical checks (`make check-physical-tile`) | every check | all pass: 443 of 443 lane pins, outline 2.026, 57.56%, 83.54% of M6 tracks free | 990600a, r13 |
 | Tile setup at SS after routing and extraction | at least 0 | +7.2 ps | f836c65, r10 |
 | Tile hold at FF after routing and extraction | at least 0 | +5.0 ps | f836c65, r10 |
 | Tile clock insertion delay | at most 350 ps | 209.5 ps | f836c65, r10 |
@@ -43,12 +48,13 @@ every run, and each record in runs/ gives the tool's lines.
 | Tile outline | about 2:1 at 58% | 50.274 x 100.710 um, 58.5% placed | a8b9869, r02 |
 | Lane pins matched west to east | every pin, M4 | 443 of 443 | ea0065a, CI floorplan check |
 | M6 tracks free over the tile | over one third | 37.0% | a8b9869, r02 |
-| Channel between rows | at most 10 um | 7.56 um | 8e2db2d, r12 |
-| SLVT share | at most 35% | tile 9.45% (routed, r09), top 15.5% (tree stage, r12) | 9333ed2, r09; 8e2db2d, r12 |
+| Channel between rows | at most 10 um | 7.56 um | f9fe835, r13 |
+| SLVT share | at most 35% | tile 9.45% (routed, `make check-physical-tile`), top 16.0% (tree stage) | 990600a, r13; f9fe835, r13 |
 | Tile static IR drop | at most 1% | 0.308% | f836c65, r10 |
 | Top static IR drop | at most 2% | not run (top not routed) | |
-| Top root to any flop, top skew, neighbour skew | 595, 100, 20 ps | 620.4, 238.7, 1.5 ps at SS (tree stage, estimated wires) | 8e2db2d, r12 |
-| Top global route | no overflow | not converged: 4,714 overflows after 50 iterations (r11); lane overflow cut from 34,197 to 682 report entries by the U-turn corridor (r12, first pass) | c4142f8, r11; 8e2db2d, r12 |
+| Top root to any flop, top skew, neighbour skew | 595, 100, 20 ps | 544.4, 127.4, 15.3 ps at SS (global route, estimated parasitics); 530.3, 114.1, 0.9 ps after the tree stage | f9fe835, r13 |
+| Top global route | no overflow | 0 overflow after the overflow iterations (1 min 48 s); setup -135.2 ps at SS after repair, on seven clock-gate enables (-19.4 ps with the change of r14) | f9fe835, r13; 22b22a9, r14 |
+| Top detailed route | no violations | stopped by hand with 40 violations after nine iterations (2 h 28 min), when the first stubborn-tiles iteration reached 40.7 GB; no database written | f9fe835, r13 |
 | Model against flat timing | within 10 ps | not built | |
 | Two-sweep recompute interval | at most 40 cycles | 40 | ea0065a, r08 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 85% | ea0065a, r08 |
