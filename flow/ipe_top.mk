@@ -60,12 +60,16 @@ define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(or $(3),$(TOP_THREADS)) \
 	TOP_SDC=$(TOP_SDC) TILE_LEF=$(TOP_VIEWS)/ipe_tile.lef TILE_LIB=$(TOP_VIEWS)/ipe_tile_ss.lib \
-	TILE_LIB_FF=$(TOP_VIEWS)/ipe_tile_ff.lib CHAINS_FILE=$(TOP_CHAINS) \
+	TILE_LIB_FF=$(TOP_VIEWS)/ipe_tile_ff.lib $(TOP_MIN_VIEWS) CHAINS_FILE=$(TOP_CHAINS) \
 	TOP_DONT_USE='$(TOP_DONT_USE)' \
 	openroad -exit -no_init -threads $(or $(3),$(TOP_THREADS)) -log $(TOP_BUILD)/logs/$(2).log flow/scripts/$(1).tcl
 endef
 
 TOP_STAGE_SCRIPTS = flow/scripts/top_setup.tcl
+
+# The routed tile's min views, for the top's min paths; the early views have none
+TOP_MIN_VIEWS = $(if $(filter $(TOP_EARLY_VIEWS),$(TOP_VIEWS)),,\
+	TILE_LIB_MIN=$(TOP_VIEWS)/ipe_tile_ss_min.lib TILE_LIB_FF_MIN=$(TOP_VIEWS)/ipe_tile_ff_min.lib)
 
 # Tile views from the tile's placed database, with its chains stitched
 # Each timing view is written in a session of its own with only its corner loaded.

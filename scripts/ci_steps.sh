@@ -18,6 +18,6 @@ step tile_gates make --no-print-directory ipe_tile-gates
 step tile_floorplan make --no-print-directory ipe_tile-check
 step tile_early signoff run signoff/ipe_tile.toml --early build/ipe_tile/3_2_chains.odb --out build/ci/ipe_tile.early
 step top_synth make --no-print-directory ipe_top-views ipe_top-synth TOP_VIEWS=build/ipe_top/views
-step top_early signoff run signoff/ipe_top.toml -D tile_views=build/ipe_top/views --early build/ipe_top/1_synth.v --out build/ci/ipe_top.early
+step top_early signoff run signoff/ipe_top.toml -D tile_views=build/ipe_top/views -D tile_fast_view=ipe_tile_ff.lib --early build/ipe_top/1_synth.v --out build/ci/ipe_top.early
 
 finish

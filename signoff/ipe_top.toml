@@ -5,6 +5,8 @@ patience = 4
 # the tile macro's views: build/ipe_tile/views (routed tile) or build/ipe_top/views (placed tile)
 [vars]
 tile_views = "build/ipe_tile/views"
+# the tile's view at the fast corner: its min view; the placed tile's early views have only ipe_tile_ff.lib
+tile_fast_view = "ipe_tile_ff_min.lib"
 
 [files]
 synth = "build/ipe_top/1_synth.v"
@@ -26,11 +28,13 @@ name = "fakeram_256x128"
 name = "fakeram_256x64"
 
 # the hardened relaxation tile, from its routed database
+# The fast corner, where hold binds, reads the tile's min view (earliest clock-to-output); the slow and typical
+# corners read the max views (latest). Setup at the fast corner is then read with the earliest outputs.
 [[macro]]
 name = "ipe_tile"
 lef = "$tile_views/ipe_tile.lef"
 gds = "build/ipe_tile/6_final.gds"
-lib = { slow = "$tile_views/ipe_tile_ss.lib", typical = "$tile_views/ipe_tile_tt.lib", fast = "$tile_views/ipe_tile_ff.lib" }
+lib = { slow = "$tile_views/ipe_tile_ss.lib", typical = "$tile_views/ipe_tile_tt.lib", fast = "$tile_views/$tile_fast_view" }
 report = "build/ipe_tile/signoff_full/report.json"
 
 # scan flops and chains come after synthesis, as in the tile

@@ -392,6 +392,7 @@ sta::worst_slack -max
 set direct_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set direct_gates 0
 set direct_buffers 0
+set direct_list {}
 set unloaded_buffers {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] || [set mean [flop_mean $inst]] == ""
@@ -430,13 +431,51 @@ foreach inst [$block getInsts] {
     }
   }
   lappend unloaded_buffers {*}$buffers
+  lappend direct_list [list $inst [$inst getMaster] $sinks $buffers $mean]
   $inst swapMaster $direct_master
-  puts [format "  %-50s %2d registers, %d buffers removed, %.1f ps late" [$inst getName] [llength $sinks] \
-    [llength $buffers] [expr { $mean - $target }]]
   incr direct_gates
-  incr direct_buffers [llength $buffers]
 }
-puts "$direct_gates late clock gates drive their registers directly, $direct_buffers buffers removed"
+estimate_parasitics -placement
+
+# Give a direct gate one buffer back where its registers' clock slew is too high
+# In run r18 the direct gates gave 137 clock pins up to 79.9 ps of slew at TT against the 60 ps of the clock
+# plan, where a gate drove many registers or a long net. A gate whose registers see more than 55 ps at SS on the
+# placed estimate gets its old size back and drives the first buffer of its old tree, a BUFx12f, which then
+# drives all its registers (about 20 ps behind the gate, against 45 ps for the whole tree).
+set buffered_gates 0
+foreach entry $direct_list {
+  lassign $entry inst master sinks buffers mean
+  set worst 0.0
+  foreach sink $sinks {
+    set slew [get_property [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] slew_max]
+    set worst [expr { max($worst, $slew) }]
+  }
+  set first [lindex $buffers 0]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if { $worst <= [setting TOP_DIRECT_GATE_SLEW 55] || [[$first findITerm A] getNet] != $gated_net } {
+    puts [format "  %-50s %2d registers, %d buffers removed, %.1f ps late, slew %.1f ps" [$inst getName] \
+      [llength $sinks] [llength $buffers] [expr { $mean - $target }] $worst]
+    incr direct_buffers [llength $buffers]
+    continue
+  }
+  $inst swapMaster $master
+  set first_net [[$first findITerm Y] getNet]
+  set first_modnet [[$first findITerm Y] getModNet]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $first_net
+    if { $first_modnet != "NULL" && [[$sink getInst] getModule] == [$first getModule] } {
+      $sink connect $first_modnet
+    }
+  }
+  set unloaded_buffers [lsearch -all -inline -not -exact $unloaded_buffers $first]
+  puts [format "  %-50s %2d registers on one buffer, %d buffers removed, %.1f ps late, slew %.1f ps direct" \
+    [$inst getName] [llength $sinks] [expr { [llength $buffers] - 1 }] [expr { $mean - $target }] $worst]
+  incr buffered_gates
+  incr direct_buffers [expr { [llength $buffers] - 1 }]
+}
+puts "[expr { $direct_gates - $buffered_gates }] late clock gates drive their registers directly,\
+  $buffered_gates through one buffer, $direct_buffers buffers removed"
 estimate_parasitics -placement
 
 # Delay early leaves by one BUFx4

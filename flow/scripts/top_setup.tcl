@@ -48,11 +48,15 @@ proc read_top_libraries { } {
 
 # Read the slow and fast corners, each with the tile's view of that corner
 # The SRAMs have only a typical view, which serves both corners under the SDC's derating.
+# The routed tile has a max view (latest clock-to-output) and a min view (earliest) at each corner; min paths
+# read the min view, so that hold repair sees the tile's earliest outputs. The early views, from the placed
+# tile, are single views and serve both (make passes no min view with them).
 proc read_top_corners { } {
   global platform_dir tile_lib vt_tags
   set tile_fast_lib [setting TILE_LIB_FF [string map {_ss.lib _ff.lib} $tile_lib]]
   define_corners slow fast
-  foreach {corner tag tile_view} [list slow SS $tile_lib fast FF $tile_fast_lib] {
+  foreach {corner tag tile_view min_view} [list slow SS $tile_lib [setting TILE_LIB_MIN ""] \
+                                                fast FF $tile_fast_lib [setting TILE_LIB_FF_MIN ""]] {
     foreach vt $vt_tags {
       foreach lib [cell_libraries $vt $tag] {
         read_liberty -corner $corner $lib
@@ -60,7 +64,14 @@ proc read_top_corners { } {
     }
     read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
     read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
-    read_liberty -corner $corner $tile_view
+    if { $min_view != "" } {
+      read_liberty -corner $corner -max $tile_view
+      read_liberty -corner $corner -min $min_view
+      puts "top_setup: $corner corner reads $tile_view for max paths and $min_view for min paths"
+    } else {
+      read_liberty -corner $corner $tile_view
+      puts "top_setup: $corner corner reads $tile_view for max and min paths (no min view given)"
+    }
   }
 }
 
