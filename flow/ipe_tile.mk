@@ -156,10 +156,16 @@ $(TILE_BUILD)/5_2_eco.odb: export NETS_FILE = $(TILE_SLEW_NETS)
 $(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/stamps/slew_eco
 	$(call tile_stage,slew_eco,$(TILE_BUILD)/5_2_route.odb,$@)
 
+# Hold ECO on the routed tile: cells of paths that routing left short of hold are moved to a slower threshold
+# voltage in place, from extracted timing, and applied to a fresh copy of the database
+$(eval $(call tile_stamp,hold_eco,$(TILE_BUILD)/5_2_eco.odb $(TILE_BUILD)/settings.tcl flow/scripts/hold_eco.tcl flow/scripts/tile_timing.tcl constraints/ipe_tile/func.sdc))
+$(TILE_BUILD)/5_2_hold.odb: $(TILE_BUILD)/stamps/hold_eco
+	$(call tile_stage,hold_eco,$(TILE_BUILD)/5_2_eco.odb,$@)
+
 # Fillers
-$(eval $(call tile_stamp,fill,$(TILE_BUILD)/5_2_eco.odb $(TILE_BUILD)/settings.tcl flow/scripts/fill.tcl))
+$(eval $(call tile_stamp,fill,$(TILE_BUILD)/5_2_hold.odb $(TILE_BUILD)/settings.tcl flow/scripts/fill.tcl))
 $(TILE_BUILD)/5_3_fill.odb: $(TILE_BUILD)/stamps/fill
-	$(call tile_stage,fill,$(TILE_BUILD)/5_2_eco.odb,$@)
+	$(call tile_stage,fill,$(TILE_BUILD)/5_2_hold.odb,$@)
 
 # Final database, DEF and netlist
 $(eval $(call tile_stamp,final,$(TILE_BUILD)/5_3_fill.odb $(TILE_BUILD)/settings.tcl flow/scripts/final.tcl $(TILE_CHAINS)))

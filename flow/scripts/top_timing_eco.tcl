@@ -62,28 +62,36 @@ foreach inst [$block getInsts] {
 set swapped 0
 for {set round 1} {$round <= [setting TOP_ECO_ROUNDS 5]} {incr round} {
   set round_swaps 0
+  # Read every path before the first swap, since a swap retimes the design and frees the path objects.
+  # A path's points are its data path alone; its pins would run back through the clock tree too.
+  set path_cells {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      if { [$pin is_top_level_port] } {
-        continue
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if { ![$pin is_top_level_port] } {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if { $inst ni $path_cells } {
+          lappend path_cells $inst
+        }
       }
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set master [$inst getMaster]
-      if { [$inst isBlock] || [$inst isDoNotTouch] || [string match SDF* [$master getName]]
-           || [string match ICG* [$master getName]] } {
-        continue
-      }
-      set target [slvt_master [$master getName]]
-      if { $target == "" || $target == "NULL" } {
-        continue
-      }
-      if { [$target getWidth] != [$master getWidth] } {
-        error "[$target getName] and [$master getName] differ in width"
-      }
-      $inst swapMaster $target
-      puts [format "  %-60s %s -> %s" [$inst getName] [$master getName] [$target getName]]
-      incr round_swaps
     }
+  }
+  foreach inst $path_cells {
+    set master [$inst getMaster]
+    if { [$inst isBlock] || [$inst isDoNotTouch] || [string match SDF* [$master getName]]
+         || [string match ICG* [$master getName]] } {
+      continue
+    }
+    set target [slvt_master [$master getName]]
+    if { $target == "" || $target == "NULL" } {
+      continue
+    }
+    if { [$target getWidth] != [$master getWidth] } {
+      error "[$target getName] and [$master getName] differ in width"
+    }
+    $inst swapMaster $target
+    puts [format "  %-60s %s -> %s" [$inst getName] [$master getName] [$target getName]]
+    incr round_swaps
   }
   incr swapped $round_swaps
   puts [format "Round %d: %d cells swapped, worst setup %.1f ps" $round $round_swaps \
