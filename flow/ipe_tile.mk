@@ -30,7 +30,7 @@ TILE_SETTINGS = PLATFORM_DIR LIB_FILES BC_NLDM_LIB_FILES TAP_CELL_NAME PLACE_SIT
 	KLAYOUT_TECH_FILE RCX_RULES
 
 .PHONY: ipe_tile-synth ipe_tile-floorplan ipe_tile-place ipe_tile-check ipe_tile-image tile-force \
-	ipe_tile-chains ipe_tile-cts ipe_tile-grt ipe_tile-route ipe_tile-eco ipe_tile-fill ipe_tile-final ipe_tile-gds \
+	ipe_tile-chains ipe_tile-cts ipe_tile-grt ipe_tile-route ipe_tile-eco ipe_tile-hold-eco ipe_tile-fill ipe_tile-final ipe_tile-gds \
 	ipe_tile-route-image ipe_tile-route-report ipe_tile-views ipe_tile-lef ipe_tile-lib-ss ipe_tile-lib-tt ipe_tile-lib-ff \
 	ipe_tile-spef ipe_tile-sdc ipe_tile-netlist
 ipe_tile-synth: $(TILE_BUILD)/1_synth.odb
@@ -42,6 +42,7 @@ ipe_tile-cts: $(TILE_BUILD)/4_cts.odb
 ipe_tile-grt: $(TILE_BUILD)/5_1_grt.odb
 ipe_tile-route: $(TILE_BUILD)/5_2_route.odb
 ipe_tile-eco: $(TILE_BUILD)/5_2_eco.odb
+ipe_tile-hold-eco: $(TILE_BUILD)/5_2_hold.odb
 ipe_tile-fill: $(TILE_BUILD)/5_3_fill.odb
 ipe_tile-final: $(TILE_BUILD)/6_final.odb
 ipe_tile-gds: $(TILE_BUILD)/6_final.gds

@@ -1,13 +1,4 @@
 # Tile hold ECO on the routed database
-#
-# Routing can take the last picoseconds from a short hold path that repair at global route had left with its
-# margin: in run r19 the tile, rebuilt from an empty build, missed hold at FF by 2.1 and 1.0 ps on two scan data
-# pins after routing (u_spread_file.reverse_entry[0] to entry_q[14]/SI, and entry_q[57] through a hold buffer to
-# entry_q[63]/SI), where run r17 had +5.0 ps. This stage extracts the routed tile, and on each path that misses
-# hold at the fast corner by less than its margin it moves the launching register, then the cells of the path,
-# to a slower threshold voltage (SLVT to LVT, LVT to RVT). A threshold-voltage variant has the same outline and
-# pins, so the routed wires stay as they are. A swap that takes setup at the slow corner below its margin, or
-# below what it was, is undone.
 
 source $::env(FLOW_SETTINGS)
 source [file dirname [info script]]/tile_timing.tcl
@@ -34,7 +25,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_tile_timing "Routed tile before the hold ECO"
 
-# The next slower variant of a cell: SLVT to LVT, LVT to RVT
+# Find the next slower variant of a cell
+# A threshold-voltage variant has the same outline and pins, so the routed wires stay as they are. In run r19 the
+# tile, rebuilt from an empty build, missed hold at FF by 2.1 and 1.0 ps on two scan data pins after routing,
+# where run r17 had +5.0 ps. SLVT moves to LVT and LVT to RVT.
 proc slower_master { master } {
   if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt] } {
     return ""
@@ -54,6 +48,9 @@ foreach inst [$block getInsts] {
 set setup_floor [expr { min([sta::worst_slack -max -corner slow], $setup_margin) }]
 puts [format "Hold margin %.1f ps; setup kept at or above %.1f ps" $hold_margin $setup_floor]
 
+# Slow down the paths that miss hold
+# The launching register goes first, then the cells of the path. A swap that takes setup at the slow corner
+# below its margin, or below what it was, is undone.
 set swapped 0
 set undone 0
 for {set round 1} {$round <= 5} {incr round} {

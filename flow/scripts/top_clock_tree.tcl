@@ -478,37 +478,44 @@ puts "[expr { $direct_gates - $buffered_gates }] late clock gates drive their re
   $buffered_gates through one buffer, $direct_buffers buffers removed"
 estimate_parasitics -placement
 
-# Delay early leaves by one BUFx4
+# Delay early leaves by BUFx4 chains
 # The leaves nearest the branch points of the tree land their registers up to 50 ps before the mean. Each leaf
 # more than 15 ps early gets a BUFx4 ahead of it, which narrows the skew but leaves the latest registers where
-# they are.
-lassign [tree_cells] leaves sources
-set early {}
-foreach leaf $leaves {
-  set mean [flop_mean $leaf]
-  if { $mean != "" && $mean < $target - [setting TOP_EARLY_LEAF 15] } {
-    lappend early $leaf
-  }
-}
+# they are. In run r19 one BUFx4 left two u_sequencer leaves 90 ps early (399 ps against about 488 at global
+# route), so a leaf that is still early takes another BUFx4 in each of up to four rounds.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set early_count 0
-foreach leaf $early {
-  set input [$leaf findITerm A]
-  set name leaf_delay$early_count
-  set delay [odb::dbInst_create $block $delay_master $name]
-  lassign [$leaf getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  set delay_net [odb::dbNet_create $block ${name}_out]
-  $delay_net setSigType CLOCK
-  [$delay findITerm A] connect [$input getNet]
-  $input disconnect
-  [$delay findITerm Y] connect $delay_net
-  $input connect $delay_net
-  incr early_count
+for {set round 1} {$round <= [setting TOP_EARLY_LEAF_ROUNDS 4]} {incr round} {
+  lassign [tree_cells] leaves sources
+  set early {}
+  foreach leaf $leaves {
+    set mean [flop_mean $leaf]
+    if { $mean != "" && $mean < $target - [setting TOP_EARLY_LEAF 15] } {
+      lappend early $leaf
+    }
+  }
+  if { $early == {} } {
+    break
+  }
+  foreach leaf $early {
+    set input [$leaf findITerm A]
+    set name leaf_delay$early_count
+    set delay [odb::dbInst_create $block $delay_master $name]
+    lassign [$leaf getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block ${name}_out]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    [$delay findITerm Y] connect $delay_net
+    $input connect $delay_net
+    incr early_count
+  }
+  puts "Round $round: [llength $early] early leaves delayed"
+  estimate_parasitics -placement
 }
-puts "$early_count early leaves delayed"
-estimate_parasitics -placement
+puts "$early_count delay buffers ahead of early leaves"
 
 # Move early lone registers onto a leaf
 # The builder leaves a few registers on a branch net above the leaves, and in run r17 they were the earliest of
