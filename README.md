@@ -13,25 +13,28 @@ schedules the sweeps and sends out the implied book. It is built on ASAP7 at
 
 ![Routed top with its 16 tiles, run r18](runs/images/ipe_top_route_r18.png)
 
+![Routed tile, run r19](runs/images/ipe_tile_route_r19.png)
+
 ## Status
 
-The engine is not signed off. Run r18 rebuilt the top from RTL at commit
-40bb9c8 (see runs/r18_top_rebuild.rst) with the register arrays synthesised
-under their RTL names, a reworked clock tree, a sizing pass at global
-routing and a timing ECO stage. The tile is r17's and passes its whole
-sign-off again. The top's whole `signoff run` (recorded) now passes
-setup (+19.8 ps at SS), hold (+0.9 ps at FF), rtl, equiv, structure,
-gatesim and crossings. It stays open on clock-pin slew, which the directly
-driven clock gates raised to 79.9 ps at TT, and on the abutted lane nets in
-parasitics (a 'tool:' row). The run's first database had lost the router's patches in the timing ECO, which failed routing and lvs; the stage is mended, the run's later stages were made again, and routing and lvs pass on the result (`--only` run), but the whole sign-off was not repeated on it (see the record). Flat timing meets setup at SS
-(+32.8 ps) and every DR-9 hold figure at FF, and misses hold by 1.0 ps on
-two scan inputs at FF, the top skew (111.0 ps) and the lane skew group
-(11.1 ps). The tile's Liberty views now carry separate earliest and
-latest arrivals and measured check tables, and they match flat timing
-within 10 ps on all but 244 of 27,778 tile port checks at SS and 54 at FF,
-the U-turn pins and (at SS) the scan inputs. The RTL is frozen at commit
-f5bc403 (see doc/specification.rst, RTL freeze). The table gives each
-target against its measured figure, with the commit and run that made it.
+The engine is not signed off. Run r19 (see runs/r19_new_machine.rst)
+rebuilt both levels from an empty build on a new machine, at commit
+bd6417e with the tile hold ECO of 2825d9c. The tile passes its whole
+sign-off (SIGNOFF PASS, setup +9.4 ps at SS, hold +1.6 ps at FF) after
+the new hold ECO stage mended two scan data paths that routing had left
+2.1 and 1.0 ps short. The top reached global routing with no overflow,
+setup -35.8 ps at SS on the `ib_ready` input paths, and one clock driver
+over 70 ps of slew at SS (r18: 142) after the clock-tree mend of
+bd6417e. Its detailed route had not finished when the session landed, so
+the top's figures below are still those of run r18, which had no whole
+sign-off on a correct database. There, setup, hold, rtl, equiv, structure,
+gatesim and crossings passed, clock-pin slew failed at 79.9 ps at TT, and
+the abutted lane nets stay open in parasitics (a 'tool:' row). Flat
+timing of r18 meets setup at SS and every DR-9 hold figure at FF, and
+misses hold by 1.0 ps on two scan inputs at FF, the top skew (111.0 ps)
+and the lane skew group (11.1 ps). The RTL is frozen at commit f5bc403
+(see doc/specification.rst, RTL freeze). The table gives each target
+against its measured figure, with the commit and run that made it.
 runs/runs.csv lists every run, and each record in runs/ gives the tool's
 lines.
 
@@ -43,12 +46,13 @@ lines.
 | Tile sign-off on the top's track grid | SIGNOFF PASS | FAIL on electrical only (7 pins, 322.2 ps at FF) | 9333ed2, r09 |
 | Tile sign-off after the slew ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks, worst slew 249.1 ps | f836c65, r10 |
 | Tile sign-off, rebuilt from main | SIGNOFF PASS | SIGNOFF PASS, 27 checks, the figures of r10 | 990600a, r13; fc40107, r17 (empty build) |
+| Tile sign-off, rebuilt on a new machine | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +9.39 ps, hold +1.65 ps (FAIL at -2.12 ps hold before the hold ECO) | bd6417e with 2825d9c, r19 |
 | Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | tile 6 chains, 2,890 flops, 0 errors; top 115 chains, 56,515 flops, 0 errors, every net with one driver (final netlists) | 40bb9c8 with bcad58b's cell models, r18 |
 | Tile physical checks (`make check-physical-tile`) | every check | all pass: 443 of 443 lane pins, outline 2.026, 57.56%, 83.54% of M6 tracks free | 990600a, r13; 515ac53, r17 (all pass) |
-| Tile setup at SS after routing and extraction | at least 0 | +7.2 ps | f836c65, r10 |
-| Tile hold at FF after routing and extraction | at least 0 | +5.0 ps | f836c65, r10 |
-| Tile clock insertion delay | at most 350 ps | 209.5 ps | f836c65, r10 |
-| Tile clock skew | at most 80 ps | 27.0 ps | f836c65, r10 |
+| Tile setup at SS after routing and extraction | at least 0 | +9.4 ps (r10: +7.2 ps) | bd6417e with 2825d9c, r19 |
+| Tile hold at FF after routing and extraction | at least 0 | +1.6 ps after the hold ECO (r10: +5.0 ps) | bd6417e with 2825d9c, r19 |
+| Tile clock insertion delay | at most 350 ps | 232.9 ps at SS, routed and extracted (r10: 209.5 ps) | bd6417e, r19 |
+| Tile clock skew | at most 80 ps | 35.9 ps at SS over 2,890 registers (r10: 27.0 ps) | bd6417e, r19 |
 | Lane skew group at SS | within 10 ps | 11.1 ps at SS, 8.1 ps at FF (flat timing; measured, not enforced) | 40bb9c8, r18 |
 | Tile outline | about 2:1 at 58% | 50.274 x 100.710 um, 58.5% placed | a8b9869, r02 |
 | Lane pins matched west to east | every pin, M4 | 443 of 443 | ea0065a, CI floorplan check |
@@ -66,9 +70,9 @@ lines.
 | Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +94.8, +140.5, +39.6 ps; whole engine -1.0 ps (func, scan_in[39] and scan_in[22] into tile chains), +2.8 ps (shift) | 40bb9c8, r18 |
 | Flat setup at SS (`make flat-timing`) | at least 0 | +32.8 ps (func, clk); lane hops +347.2 ps; shift +836.2 ps | 40bb9c8, r18 |
 | Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 244 of 27,778 checks beyond 10 ps at SS (192 scan_in, the rest U-turn), 54 at FF (U-turn), worst +32.65 ps (r17 with the old views: 25,939, worst +156.38 ps) | 903470c's views and checks on r18's databases, run by hand |
-| Clock-pin slew at TT | at most 60 ps | 79.907 ps, 137 pins over, behind the directly driven clock gates (r17: 58.503 ps) | 40bb9c8, r18 |
-| Top global route | no overflow | 0 overflow; setup -26.1 ps at SS (output_rst to a beat gate's enable) and hold +10.0 ps at FF after repair (estimated parasitics) | 40bb9c8, r18 |
-| Top detailed route | no violations | 1 M2 spacing marker after nine iterations (2 h 31 min on 14 threads, at most 24.4 GB); the route ECO, a whole new route, was stopped (r17: 0) | 40bb9c8, r18 |
+| Clock-pin slew at TT | at most 60 ps | 79.907 ps, 137 pins over, behind the directly driven clock gates (r17: 58.503 ps); r19 at global route: one driver over 70 ps at SS (r18: 142), not yet signed off | 40bb9c8, r18; bd6417e, r19 |
+| Top global route | no overflow | 0 overflow; setup -35.8 ps at SS (ib_ready to ib_data[85]) and hold +10.1 ps at FF after repair (estimated parasitics); r18 -26.1 and +10.0 ps | bd6417e, r19 |
+| Top detailed route | no violations | 1 M2 spacing marker after nine iterations (2 h 31 min on 14 threads, at most 24.4 GB); the route ECO, a whole new route, was stopped (r17: 0). r19: 23 after eight iterations, not finished when the session landed | 40bb9c8, r18; bd6417e, r19 |
 | Lane pins of the routed top (`make check-physical-top`) | every hop abutting, every U-turn and chain-end pin on the top's tracks | 6,202 of 6,202 hops, 886 of 886 U-turn pins, 886 of 886 chain-end pins | 515ac53, r17 |
 | Two-sweep recompute interval | at most 40 cycles | 40 | ea0065a, r08 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 85% | ea0065a, r08 |
