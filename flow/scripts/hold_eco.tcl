@@ -6,7 +6,10 @@ read_db $::env(INPUT_DB)
 read_tile_corners
 set block [ord::get_db_block]
 
-set hold_margin [expr { [info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 1 }]
+# Keep a margin for the engine's flat timing
+# Flat timing of run r19 read the tile's path from upd_out[10] to entry_q[2]/SI at -3.1 ps, where the tile alone
+# had +1.6 ps after an ECO with a margin of 1 ps.
+set hold_margin [expr { [info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 6 }]
 set setup_margin [expr { [info exists ::env(HOLD_ECO_SETUP_MARGIN)] ? $::env(HOLD_ECO_SETUP_MARGIN) : 5 }]
 
 # Extract the routed tile

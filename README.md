@@ -11,7 +11,7 @@ market data, keeps the edge table and the path memories in three SRAMs,
 schedules the sweeps and sends out the implied book. It is built on ASAP7 at
 1.0 GHz.
 
-![Routed top with its 16 tiles, run r18](runs/images/ipe_top_route_r18.png)
+![Routed top with its 16 tiles, run r19](runs/images/ipe_top_route_r19.png)
 
 ![Routed tile, run r19](runs/images/ipe_tile_route_r19.png)
 
@@ -22,21 +22,20 @@ rebuilt both levels from an empty build on a new machine, at commit
 bd6417e with the tile hold ECO of 2825d9c. The tile passes its whole
 sign-off (SIGNOFF PASS, setup +9.4 ps at SS, hold +1.6 ps at FF) after
 the new hold ECO stage mended two scan data paths that routing had left
-2.1 and 1.0 ps short. The top reached global routing with no overflow,
-setup -35.8 ps at SS on the `ib_ready` input paths, and one clock driver
-over 70 ps of slew at SS (r18: 142) after the clock-tree mend of
-bd6417e. Its detailed route had not finished when the session landed, so
-the top's figures below are still those of run r18, which had no whole
-sign-off on a correct database. There, setup, hold, rtl, equiv, structure,
-gatesim and crossings passed, clock-pin slew failed at 79.9 ps at TT, and
-the abutted lane nets stay open in parasitics (a 'tool:' row). Flat
-timing of r18 meets setup at SS and every DR-9 hold figure at FF, and
-misses hold by 1.0 ps on two scan inputs at FF, the top skew (111.0 ps)
-and the lane skew group (11.1 ps). The RTL is frozen at commit f5bc403
-(see doc/specification.rst, RTL freeze). The table gives each target
-against its measured figure, with the commit and run that made it.
-runs/runs.csv lists every run, and each record in runs/ gives the tool's
-lines.
+2.1 and 1.0 ps short. The top routed with no violation, and its first
+whole recorded `signoff run` gave SIGNOFF FAIL with 25 checks passed,
+drc, lvs, routing, rtl, equiv and levels among them. Setup misses by
+55.5 ps at SS on the `ib_ready` input paths, whose 48-load net needs
+splitting, two pins miss the slew limit at SS by up to 4.7 ps, one clock
+pin has 62.9 ps of slew at TT (r18: 137 pins up to 79.9 ps), and the
+abutted lane nets stay open in parasitics (a 'tool:' row). Flat timing
+meets every DR-9 hold figure at FF, and misses setup at SS (-30.8 ps),
+hold inside the tiles at FF (-3.1 ps), the top skew (156.1 ps) and the
+lane skew group (10.4 ps). Each miss stands in signoff/pending with its
+cause. The RTL is frozen at commit f5bc403 (see doc/specification.rst,
+RTL freeze). The table gives each target against its measured figure,
+with the commit and run that made it. runs/runs.csv lists every run, and
+each record in runs/ gives the tool's lines.
 
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -47,33 +46,33 @@ lines.
 | Tile sign-off after the slew ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks, worst slew 249.1 ps | f836c65, r10 |
 | Tile sign-off, rebuilt from main | SIGNOFF PASS | SIGNOFF PASS, 27 checks, the figures of r10 | 990600a, r13; fc40107, r17 (empty build) |
 | Tile sign-off, rebuilt on a new machine | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +9.39 ps, hold +1.65 ps (FAIL at -2.12 ps hold before the hold ECO) | bd6417e with 2825d9c, r19 |
-| Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | tile 6 chains, 2,890 flops, 0 errors; top 115 chains, 56,515 flops, 0 errors, every net with one driver (final netlists) | 40bb9c8 with bcad58b's cell models, r18 |
-| Tile physical checks (`make check-physical-tile`) | every check | all pass: 443 of 443 lane pins, outline 2.026, 57.56%, 83.54% of M6 tracks free | 990600a, r13; 515ac53, r17 (all pass) |
+| Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | tile 6 chains, 2,890 flops, 0 errors; top 115 chains, 56,515 flops, 0 errors, every net with one driver (final netlists) | 2825d9c, r19 |
+| Tile physical checks (`make check-physical-tile`) | every check | all pass: 443 of 443 lane pins, outline 2.026, 57.56%, 83.35% of M6 tracks free | 2825d9c, r19 |
 | Tile setup at SS after routing and extraction | at least 0 | +9.4 ps (r10: +7.2 ps) | bd6417e with 2825d9c, r19 |
 | Tile hold at FF after routing and extraction | at least 0 | +1.6 ps after the hold ECO (r10: +5.0 ps) | bd6417e with 2825d9c, r19 |
 | Tile clock insertion delay | at most 350 ps | 232.9 ps at SS, routed and extracted (r10: 209.5 ps) | bd6417e, r19 |
 | Tile clock skew | at most 80 ps | 35.9 ps at SS over 2,890 registers (r10: 27.0 ps) | bd6417e, r19 |
-| Lane skew group at SS | within 10 ps | 11.1 ps at SS, 8.1 ps at FF (flat timing; measured, not enforced) | 40bb9c8, r18 |
+| Lane skew group at SS | within 10 ps | 10.4 ps at SS, 7.5 ps at FF (flat timing; measured, not enforced; r18 11.1 ps) | 2825d9c, r19 |
 | Tile outline | about 2:1 at 58% | 50.274 x 100.710 um, 58.5% placed | a8b9869, r02 |
 | Lane pins matched west to east | every pin, M4 | 443 of 443 | ea0065a, CI floorplan check |
 | M6 tracks free over the tile | over one third | 37.0% | a8b9869, r02 |
-| Channel between rows | at most 10 um | 7.56 um (routed top, `make check-physical-top`) | 515ac53, r17 |
-| SLVT share | at most 35% | tile 9.45% (routed, `make check-physical-tile`), top 17.25% (routed, `make check-physical-top`; r17 15.90%) | 990600a, r13; 40bb9c8, r18 |
-| Tile static IR drop | at most 1% | 0.308% | f836c65, r10 |
-| Top sign-off (`signoff run`, whole) | SIGNOFF PASS | stopped after 30 min on r18's first database: slack, rtl, equiv, structure, crossings, gatesim, ir and 13 more pass; clocks (slew 79.9 ps), parasitics (a 'tool:' row), routing and lvs (router's patches lost, since mended) fail; drc, levels and record not reached. r17: SIGNOFF FAIL, 19 pass | 40bb9c8, r18 |
-| Top LVS (`signoff run`) | no open, short or port fault | passes (metal and vias traced to every pin; the tile traced to its pins) | da124f6, r16; 515ac53, r17; 40bb9c8 with b5e8e18's timing ECO, r18 (`--only`) |
-| Top DRC (`signoff run`, 244 of 1,219 windows) | no marker in a rule that stock blocks keep | 0 (r16: 32,998 V6.S.1-2-3 markers at the rail stacks, mended by a 78 nm cut pitch) | 515ac53, r17 |
-| Top setup and hold after routing and extraction | at least 0 | setup +19.8 ps at SS (func), hold +0.9 ps at FF (sign-off); the timing ECO read +19.1 and +0.9 ps and changed nothing | 40bb9c8, r18 |
-| Top static IR drop | at most 2% | VDD 0.756%, VSS 1.847% | 515ac53, r17 |
-| Sum of the two levels' IR drops (`make check-physical-top`) | at most 3% | VDD 1.065%, VSS 2.144% | 515ac53, r17 |
-| Top root to any flop, top skew, neighbour skew | 595, 100, 20 ps | 521.5, 111.0, 12.9 ps at SS (flat timing of the routed engine; r17 541.4, 135.5, 13.0) | 40bb9c8, r18 |
-| Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +94.8, +140.5, +39.6 ps; whole engine -1.0 ps (func, scan_in[39] and scan_in[22] into tile chains), +2.8 ps (shift) | 40bb9c8, r18 |
-| Flat setup at SS (`make flat-timing`) | at least 0 | +32.8 ps (func, clk); lane hops +347.2 ps; shift +836.2 ps | 40bb9c8, r18 |
-| Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 244 of 27,778 checks beyond 10 ps at SS (192 scan_in, the rest U-turn), 54 at FF (U-turn), worst +32.65 ps (r17 with the old views: 25,939, worst +156.38 ps) | 903470c's views and checks on r18's databases, run by hand |
-| Clock-pin slew at TT | at most 60 ps | 79.907 ps, 137 pins over, behind the directly driven clock gates (r17: 58.503 ps); r19 at global route: one driver over 70 ps at SS (r18: 142), not yet signed off | 40bb9c8, r18; bd6417e, r19 |
+| Channel between rows | at most 10 um | 7.56 um (routed top, `make check-physical-top`) | 515ac53, r17; 2825d9c, r19 |
+| SLVT share | at most 35% | tile 9.45%, top 16.78% (routed, `make check-physical`) | 2825d9c, r19 |
+| Tile static IR drop | at most 1% | 0.319% VDD, 0.297% VSS | 2825d9c, r19 |
+| Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; failed slack (setup -55.5 ps), electrical (2 slew pins) and record (a stale pending row); open parasitics ('tool:') and clocks (62.9 ps at TT). r18 was not run whole on a correct database | 2825d9c, r19 |
+| Top LVS (`signoff run`) | no open, short or port fault | passes (metal and vias traced to every pin; the tile traced to its pins) | da124f6, r16; 515ac53, r17; 40bb9c8 with b5e8e18's timing ECO, r18 (`--only`); 2825d9c, r19 |
+| Top DRC (`signoff run`, 244 of 1,219 windows) | no marker in a rule that stock blocks keep | 0 (r16: 32,998 V6.S.1-2-3 markers at the rail stacks, mended by a 78 nm cut pitch) | 515ac53, r17; 2825d9c, r19 |
+| Top setup and hold after routing and extraction | at least 0 | setup -55.5 ps at SS (func, ib_ready to ib_data[85], 20 endpoints), hold passes at FF (sign-off, with the tile's min view); the timing ECO read -55.3 ps and found no cell to swap (r18: +19.8 and +0.9 ps) | 2825d9c, r19 |
+| Top static IR drop | at most 2% | VDD 0.700%, VSS 1.847% | 2825d9c, r19 |
+| Sum of the two levels' IR drops (`make check-physical-top`) | at most 3% | VDD 1.019%, VSS 2.144% | 2825d9c, r19 |
+| Top root to any flop, top skew, neighbour skew | 595, 100, 20 ps | 529.7, 156.1, 16.6 ps at SS (flat timing of the routed engine; r18 521.5, 111.0, 12.9) | 2825d9c, r19 |
+| Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +95.4, +139.0, +26.6 ps; whole engine -3.1 ps (func, inside every tile, upd_out[10] to entry_q[2]/SI), top to tiles +15.4 ps; shift not run | 2825d9c, r19 |
+| Flat setup at SS (`make flat-timing`) | at least 0 | -30.8 ps (func, clk, the ib_ready paths); lane hops +349.2 ps; shift not run (r18: +32.8 ps) | 2825d9c, r19 |
+| Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 242 of 27,778 checks beyond 10 ps at SS (scan_in and U-turn pins), 52 at FF (U-turn), worst +31.82 ps at g_tile[7].u_tile/upd_out[99] (r18: 244 and 54) | 2825d9c, r19 |
+| Clock-pin slew at TT | at most 60 ps | 62.872 ps on one pin of 10,275 (north_rst's register); r18 79.907 ps on 137 pins behind the directly driven clock gates | 2825d9c, r19 |
 | Top global route | no overflow | 0 overflow; setup -35.8 ps at SS (ib_ready to ib_data[85]) and hold +10.1 ps at FF after repair (estimated parasitics); r18 -26.1 and +10.0 ps | bd6417e, r19 |
-| Top detailed route | no violations | 1 M2 spacing marker after nine iterations (2 h 31 min on 14 threads, at most 24.4 GB); the route ECO, a whole new route, was stopped (r17: 0). r19: 23 after eight iterations, not finished when the session landed | 40bb9c8, r18; bd6417e, r19 |
-| Lane pins of the routed top (`make check-physical-top`) | every hop abutting, every U-turn and chain-end pin on the top's tracks | 6,202 of 6,202 hops, 886 of 886 U-turn pins, 886 of 886 chain-end pins | 515ac53, r17 |
+| Top detailed route | no violations | 0 after nine iterations (3 h 16 min on 14 threads, at most 25.3 GB; the ninth took 52 min on 23 violations); r18 left 1 | bd6417e, r19 |
+| Lane pins of the routed top (`make check-physical-top`) | every hop abutting, every U-turn and chain-end pin on the top's tracks | 6,202 of 6,202 hops, 886 of 886 U-turn pins, 886 of 886 chain-end pins | 2825d9c, r19 |
 | Two-sweep recompute interval | at most 40 cycles | 40 | ea0065a, r08 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 85% | ea0065a, r08 |
 | Coverage, tile | 90% of lines and branches | 100%, 97.7% | 68f4994, r07 |
