@@ -602,6 +602,12 @@ puts "$delay_count delay buffers after the clock pin"
 
 detailed_placement
 estimate_parasitics -placement
+
+# Take the port budgets from the finished tree
+# The SDC ties each port's budget to the register nearest the clock's mean arrival, which it finds when it is
+# read; the last read came before the leaf delays and without parasitics.
+read_sdc $top_sdc
+set_propagated_clock [all_clocks]
 report_top_clocks "After the clock trees"
 
 # Repair setup and hold with the scan enable free

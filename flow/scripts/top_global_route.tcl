@@ -87,7 +87,9 @@ estimate_parasitics -placement
 # read 87 ps at SS here and 65 ps at TT in sign-off (run r16), which no larger buffer mends. A register over the
 # target that is the only load of its net moves to the nearest leaf net within 70 um (and nearer than its own
 # driver) with fewer than 24 loads that comes from the same clock through buffers only, and the buffer left
-# without a load is removed.
+# without a load is removed. A register whose other loads are all clock buffers sits on a trunk net and moves
+# the same way: in run r19 north_rst hung on the net of 24 leaf buffers, 73 um from their BUFx24, and read
+# 62.9 ps at TT in sign-off.
 set leaf_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
@@ -114,7 +116,18 @@ foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set old_net [$iterm getNet]
-  if { [llength [$old_net getITerms]] != 2 || [set root [buffered_root $old_net]] == "" } {
+  if { [set root [buffered_root $old_net]] == "" } {
+    continue
+  }
+  set lone [expr { [llength [$old_net getITerms]] == 2 }]
+  set trunk 1
+  foreach other [$old_net getITerms] {
+    if { ![$other isOutputSignal] && [$other getInst] != $inst
+         && ![string match BUF* [[[$other getInst] getMaster] getName]] } {
+      set trunk 0
+    }
+  }
+  if { !$lone && !$trunk } {
     continue
   }
   set old_driver ""
@@ -145,11 +158,13 @@ foreach pin [all_registers -clock_pins] {
   $iterm connect $best
   puts [format "  %s: from %s to %s, %.1f um from its driver" [$inst getName] [$old_net getName] [$best getName] \
     [um $best_distance]]
-  odb::dbInst_destroy $old_driver
-  odb::dbNet_destroy $old_net
+  if { $lone } {
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+  }
   incr moved_sinks
 }
-puts "$moved_sinks lone clock sinks moved"
+puts "$moved_sinks lone or trunk clock sinks moved"
 estimate_parasitics -placement
 
 # Upsize the drivers of the rest
@@ -186,6 +201,14 @@ note_step "Global route"
 pin_access
 global_route -congestion_report_file $reports/top_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Take the port budgets from the routed tree
+# The SDC ties each port's budget to the register nearest the clock's mean arrival, which it finds when it is
+# read. Read at the start of this stage, before any parasitics, it named another register than the repair's
+# last report and sign-off did: in run r19 repair left the ib_ready paths at +14.3 ps and the stage's report
+# read -35.8 ps.
+read_sdc $top_sdc
+set_propagated_clock [all_clocks]
 report_top_clocks "At global route"
 
 # Repair what the routes changed, with the scan enable free as in the tree stage
@@ -201,7 +224,10 @@ note_step "Repair design"
 # Held at 0 by the SDC, test_mode was left unbuffered by repair and reached the clock gates' SE pins at 10 ns.
 hold_clock_cells 1
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+# Repair slew to 70% of the limit
+# In run r19, after a repair to 80% here, detailed routing took two long nets (header_q[49] and [19]) to
+# 324.7 ps against the limit of 320 ps at sign-off.
+repair_design -slew_margin [setting TOP_GRT_SLEW_MARGIN 30] -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
 note_step "Repair setup"
