@@ -47,11 +47,17 @@ define flat_run
 
 endef
 
-flat-timing-ss: $(FLAT_ABUTTED)
-	$(foreach mode,$(FLAT_MODES),$(call flat_run,ss,$(mode)))
+# Each mode at each corner is a target of its own, so that make -k runs the shift mode after a miss in func
+define flat_target
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2): $(FLAT_ABUTTED)
+$(call flat_run,$(1),$(2))
+endef
+$(foreach corner,ss ff,$(foreach mode,$(FLAT_MODES),$(eval $(call flat_target,$(corner),$(mode)))))
 
-flat-timing-ff: $(FLAT_ABUTTED)
-	$(foreach mode,$(FLAT_MODES),$(call flat_run,ff,$(mode)))
+flat-timing-ss: $(foreach mode,$(FLAT_MODES),flat-timing-ss-$(mode))
+
+flat-timing-ff: $(foreach mode,$(FLAT_MODES),flat-timing-ff-$(mode))
 
 # Compare the top on the tile's Liberty views with the flat run of the same corner
 define model_run

@@ -19,8 +19,8 @@ wait_steps
 background_step top_signoff signoff run signoff/ipe_top.toml -j "$threads" --record --out build/ipe_top/signoff_full
 step scan_flush_tile make --no-print-directory scan-flush-tile
 step scan_flush_top make --no-print-directory scan-flush-top
-step flat_timing make --no-print-directory flat-timing
-step model_vs_flat make --no-print-directory model-vs-flat
+step flat_timing make -k --no-print-directory flat-timing
+step model_vs_flat make -k --no-print-directory model-vs-flat
 wait_steps
 step physical make --no-print-directory check-physical
 

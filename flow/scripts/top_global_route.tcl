@@ -230,15 +230,9 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin [setting TOP_GRT_SLEW_MARGIN 30] -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
-note_step "Repair setup"
-repair_timing -setup -setup_margin 10 -repair_tns 100
-
-# Give the late launch flops of the paths still failing an earlier tap
-# In this stage's first try on the tree of run r16, repair left -11.8 ps at SS from u_walker.valid, which sits
-# on the west side, to the output stage's clock gates across the die, through seven wire buffers. Its leaf
-# buffer adds 54 ps of latency 6 um from its parent buffer. The startpoint of each path still failing moves
-# from an ungated leaf net to the net that feeds the leaf buffer, when that buffer lies within 20 um, and hold
-# repair below then covers the earlier launch.
+# Repair, and repair again while the routed estimate after the hold buffers still misses setup
+# In run r20 the first repair left setup at +12.7 ps and the same estimate after the hold buffers and the
+# incremental route read -32.8 ps, from u_walker.valid into the beat clock gates across the die.
 proc cell_driving { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -248,82 +242,100 @@ proc cell_driving { net } {
   return ""
 }
 
-global_route -start_incremental
 set retapped {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
-  set output [sta::sta_to_db_pin [get_property $path_end startpoint]]
-  if { $output == "NULL" || ![string match SDFH* [[[$output getInst] getMaster] getName]] } {
-    continue
-  }
-  set flop [$output getInst]
-  set start [$flop findITerm CLK]
-  if { [dict exists $retapped [$flop getName]] } {
-    continue
-  }
-  set leaf_net [$start getNet]
-  set leaf [cell_driving $leaf_net]
-  if { $leaf == "" || ![string match BUF* [[$leaf getMaster] getName]] || [buffered_root $leaf_net] != "clk" } {
-    continue
-  }
-  set parent_net [[$leaf findITerm A] getNet]
-  set parent [cell_driving $parent_net]
-  if { $parent == "" || ![string match BUF* [[$parent getMaster] getName]] } {
-    continue
-  }
-  lassign [$flop getLocation] flop_x flop_y
-  lassign [$parent getLocation] parent_x parent_y
-  set distance [expr { abs($parent_x - $flop_x) + abs($parent_y - $flop_y) }]
-  if { $distance > [dbu 20] } {
-    continue
-  }
-  $start disconnect
-  $start connect $parent_net
-  puts [format "  %s: from %s to %s, %.1f um from its driver, slack %.1f ps" [$flop getName] [$leaf_net getName] \
-    [$parent_net getName] [um $distance] [get_property $path_end slack]]
-  dict set retapped [$flop getName] 1
-  if { [llength [$leaf_net getITerms]] == 1 } {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-  }
-}
-global_route -end_incremental
-puts "[dict size $retapped] launch flops retapped"
-estimate_parasitics -global_routing
-if { [dict size $retapped] } {
+for {set pass 1} {$pass <= [setting TOP_GRT_REPAIR_PASSES 3]} {incr pass} {
+  hold_clock_cells 1
+  note_step "Repair setup"
   repair_timing -setup -setup_margin 10 -repair_tns 100
-}
 
-# Size up the paths left near zero
-# Detailed routing took 13 ps from the input path into ib_data[79] in run r17, which this stage had left
-# above zero. Sizes and threshold voltages alone gave that path 23 ps on the routed wires, so the same two moves
-# run here on every path within 25 ps. They need no new room, so placement stays as it is.
-repair_timing -setup -setup_margin [setting TOP_GRT_SIZING_MARGIN 25] -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-note_step "Repair hold"
+  # Give the late launch flops of the paths still failing an earlier tap
+  # In this stage's first try on the tree of run r16, repair left -11.8 ps at SS from u_walker.valid, which sits
+  # on the west side, to the output stage's clock gates across the die, through seven wire buffers. Its leaf
+  # buffer adds 54 ps of latency 6 um from its parent buffer. The startpoint of each path still failing moves
+  # from an ungated leaf net to the net that feeds the leaf buffer, when that buffer lies within 20 um, and hold
+  # repair below then covers the earlier launch.
+  global_route -start_incremental
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+    set output [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    if { $output == "NULL" || ![string match SDFH* [[[$output getInst] getMaster] getName]] } {
+      continue
+    }
+    set flop [$output getInst]
+    set start [$flop findITerm CLK]
+    if { [dict exists $retapped [$flop getName]] } {
+      continue
+    }
+    set leaf_net [$start getNet]
+    set leaf [cell_driving $leaf_net]
+    if { $leaf == "" || ![string match BUF* [[$leaf getMaster] getName]] || [buffered_root $leaf_net] != "clk" } {
+      continue
+    }
+    set parent_net [[$leaf findITerm A] getNet]
+    set parent [cell_driving $parent_net]
+    if { $parent == "" || ![string match BUF* [[$parent getMaster] getName]] } {
+      continue
+    }
+    lassign [$flop getLocation] flop_x flop_y
+    lassign [$parent getLocation] parent_x parent_y
+    set distance [expr { abs($parent_x - $flop_x) + abs($parent_y - $flop_y) }]
+    if { $distance > [dbu 20] } {
+      continue
+    }
+    $start disconnect
+    $start connect $parent_net
+    puts [format "  %s: from %s to %s, %.1f um from its driver, slack %.1f ps" [$flop getName] [$leaf_net getName] \
+      [$parent_net getName] [um $distance] [get_property $path_end slack]]
+    dict set retapped [$flop getName] 1
+    if { [llength [$leaf_net getITerms]] == 1 } {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+  }
+  global_route -end_incremental
+  puts "[dict size $retapped] launch flops retapped"
+  estimate_parasitics -global_routing
+  if { [dict size $retapped] } {
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+  }
 
-# Give the input ports' hold paths a margin of their own
-# In run r16 the chains' first scan inputs sit beside their scan_in ports, and those short paths lost the
-# repair's 10 ps between global and detailed routing (hold -9.5 ps at FF in sign-off). Repair sees each input
-# arrive 20 ps earlier than the SDC gives, and the SDC's own value is put back afterwards.
-set port_hold_margin [setting TOP_PORT_HOLD_MARGIN 20]
-set core_inputs [get_ports {md_valid md_data[*] ib_ready test_mode}]
-for {set bit 0} {$bit < 114} {incr bit} {
-  lappend core_inputs [get_ports "scan_in\[$bit\]"]
+  # Size up the paths left near zero
+  # Detailed routing took 13 ps from the input path into ib_data[79] in run r17, which this stage had left
+  # above zero. Sizes and threshold voltages alone gave that path 23 ps on the routed wires, so the same two moves
+  # run here on every path within 25 ps. They need no new room, so placement stays as it is.
+  repair_timing -setup -setup_margin [setting TOP_GRT_SIZING_MARGIN 25] -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  note_step "Repair hold"
+
+  # Give the input ports' hold paths a margin of their own
+  # In run r16 the chains' first scan inputs sit beside their scan_in ports, and those short paths lost the
+  # repair's 10 ps between global and detailed routing (hold -9.5 ps at FF in sign-off). Repair sees each input
+  # arrive 20 ps earlier than the SDC gives, and the SDC's own value is put back afterwards.
+  set port_hold_margin [setting TOP_PORT_HOLD_MARGIN 20]
+  set core_inputs [get_ports {md_valid md_data[*] ib_ready test_mode}]
+  for {set bit 0} {$bit < 114} {incr bit} {
+    lappend core_inputs [get_ports "scan_in\[$bit\]"]
+  }
+  set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[114]}]
+  set core_arrival [at_mean_arrival clk]
+  set register_arrival [at_mean_arrival reg_clk]
+  set_input_delay {*}$core_arrival -min -$port_hold_margin $core_inputs
+  set_input_delay {*}$register_arrival -min -$port_hold_margin $register_inputs
+  repair_timing -hold -hold_margin [setting TOP_HOLD_MARGIN 10] -setup_margin 10
+  hold_clock_cells 0
+  set_input_delay {*}$core_arrival -min 0 $core_inputs
+  set_input_delay {*}$register_arrival -min 0 $register_inputs
+  note_step "Incremental route"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/top_congestion_repair.rpt
+  check_placement
+  estimate_parasitics -global_routing
+  set pass_slack [sta::worst_slack -max]
+  puts [format "Repair pass %d: worst setup slack %.1f ps" $pass $pass_slack]
+  if { $pass_slack >= 0 } {
+    break
+  }
 }
-set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[114]}]
-set core_arrival [at_mean_arrival clk]
-set register_arrival [at_mean_arrival reg_clk]
-set_input_delay {*}$core_arrival -min -$port_hold_margin $core_inputs
-set_input_delay {*}$register_arrival -min -$port_hold_margin $register_inputs
-repair_timing -hold -hold_margin [setting TOP_HOLD_MARGIN 10] -setup_margin 10
-hold_clock_cells 0
-set_input_delay {*}$core_arrival -min 0 $core_inputs
-set_input_delay {*}$register_arrival -min 0 $register_inputs
-note_step "Incremental route"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/top_congestion_repair.rpt
-check_placement
 
 # Report in functional mode
 note_step "Report"
