@@ -165,13 +165,64 @@ if { $unannotated > 0 } {
   stop "$unannotated drivers have no or partial parasitics, so a SPEF is incomplete or does not match its netlist (list in $out_dir/unannotated.txt)"
 }
 
+# Measure the port budgets' mean clock arrival over the top's own registers
+# The top's SDC refers each port delay to the register nearest the clock's mean arrival (at_mean_arrival).
+# Sign-off of the top and the model run see only the top's registers, since the tiles are Liberty cells there.
+# Flat, the tiles' registers would join that mean and move every port budget: in run r19 each tile's scan_in
+# pins read 22.18 ps apart between the flat and the model run. Once the SDC has sourced the helper, its register
+# list leaves out every register inside a tile instance.
+proc keep_top_registers { command code result op } {
+  global tile_instances
+  if { ![string match */sdc.tcl [lindex $command end]] || [info commands ::clock_arrival::latencies] == "" } {
+    return
+  }
+  if { [info commands ::clock_arrival::all_latencies] != "" } {
+    rename ::clock_arrival::all_latencies ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies { {skip {}} } {
+    global tile_instances
+    set found {}
+    set left_out 0
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach instance $tile_instances {
+          if { [string first "$instance/" $name] == 0 } {
+            set inside 1
+            break
+          }
+        }
+        if { $inside } {
+          incr left_out
+        } else {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    set ::flat_tile_registers_left_out $left_out
+    return $found
+  }
+}
+trace add execution source leave keep_top_registers
+
 # Read the mode's constraints against the propagated tree
 # The SDC refers its port delays to the mean clock arrival at the registers, which it measures only once the
 # tree is marked as built.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+trace remove execution source leave keep_top_registers
 note "read $sdc ([elapsed])"
+if { [info exists ::flat_tile_registers_left_out] } {
+  set references {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lappend references [join [split $key ,] " at "]
+  }
+  note "port budgets over the top's registers ($::flat_tile_registers_left_out tile register pins left out):\
+ [expr { [llength $references] ? [join $references {, }] : {no top register, so at the clock edge} }]"
+}
 
 # Report worst slack per capture clock
 note ""

@@ -430,3 +430,21 @@ def test_model_reads_abutted_spef(abutted_run, abutted_flat_run, tmp_path):
     assert code == 0, output
     assert f"and {abutted_run[3]}, 0 drivers without full parasitics" in output
     assert "MODEL VS FLAT PASS" in output
+
+
+def test_port_budgets_leave_tile_registers_out(tmp_path):
+    """Port budgets at the mean clock arrival count the top's registers only, as the model run sees them."""
+    settings = flat_settings(tmp_path / "flat")
+    settings["FLAT_SDC"] = CASE / "case_mean.sdc"
+    code, output = run_sta(FLAT, settings, tmp_path / "flat.log")
+    assert code == 0, output
+    found = re.search(r"port budgets over the top's registers \((\d+) tile register pins left out\): (.*)", output)
+    assert found, output
+    assert int(found.group(1)) > 0
+    assert found.group(2) == "no top register, so at the clock edge"
+
+    model = model_settings(tmp_path / "flat", write_view(tmp_path, "ff"), tmp_path / "model")
+    model["FLAT_SDC"] = CASE / "case_mean.sdc"
+    code, output = run_sta(MODEL, model, tmp_path / "model.log")
+    assert code == 0, output
+    assert "MODEL VS FLAT PASS" in output
