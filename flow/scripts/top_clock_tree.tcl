@@ -482,19 +482,68 @@ estimate_parasitics -placement
 # The leaves nearest the branch points of the tree land their registers up to 50 ps before the mean. Each leaf
 # more than 15 ps early gets a BUFx4 ahead of it, which narrows the skew but leaves the latest registers where
 # they are. In run r19 one BUFx4 left two u_sequencer leaves 90 ps early (399 ps against about 488 at global
-# route), so a leaf that is still early takes another BUFx4 in each of up to four rounds.
+# route), so a leaf that is still early takes another BUFx4 in each of up to four rounds. Where a leaf also feeds
+# a clock gate whose registers are not early, a copy of the leaf buffer goes after it and takes over only its
+# registers, as a leaf of its own: in run r20 a BUFx4 ahead of the leaf of u_output_stage/g_buffer[0].g_slot[11]'s gate put
+# that gate's registers last of the top, at 548.2 ps.
+proc gate_not_early { leaf limit } {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match ICG* [[$load getMaster] getName]] } {
+      set mean [flop_mean $load]
+      if { $mean != "" && $mean >= $limit } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set early_count 0
+set gated_split 0
 for {set round 1} {$round <= [setting TOP_EARLY_LEAF_ROUNDS 4]} {incr round} {
   lassign [tree_cells] leaves sources
   set early {}
+  set split {}
+  set limit [expr { $target - [setting TOP_EARLY_LEAF 15] }]
   foreach leaf $leaves {
     set mean [flop_mean $leaf]
-    if { $mean != "" && $mean < $target - [setting TOP_EARLY_LEAF 15] } {
+    if { $mean != "" && $mean < $limit } {
+      if { [gate_not_early $leaf $limit] } {
+        lappend split $leaf
+        continue
+      }
       lappend early $leaf
     }
   }
-  if { $early == {} } {
+  foreach leaf $split {
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set registers {}
+    foreach iterm [$leaf_net getITerms] {
+      if { [$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+        lappend registers $iterm
+      }
+    }
+    if { $registers == {} } {
+      continue
+    }
+    set name clkbuf_leaf_split$gated_split
+    set delay [odb::dbInst_create $block [$leaf getMaster] $name]
+    lassign [$leaf getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block ${name}_out]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $leaf_net
+    [$delay findITerm Y] connect $delay_net
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+    incr gated_split
+  }
+  if { $early == {} && $split == {} } {
     break
   }
   foreach leaf $early {
@@ -512,10 +561,10 @@ for {set round 1} {$round <= [setting TOP_EARLY_LEAF_ROUNDS 4]} {incr round} {
     $input connect $delay_net
     incr early_count
   }
-  puts "Round $round: [llength $early] early leaves delayed"
+  puts "Round $round: [llength $early] early leaves delayed, [llength $split] leaves of clock gates split"
   estimate_parasitics -placement
 }
-puts "$early_count delay buffers ahead of early leaves"
+puts "$early_count delay buffers ahead of early leaves, $gated_split after the leaves of clock gates"
 
 # Move early lone registers onto a leaf
 # The builder leaves a few registers on a branch net above the leaves, and in run r17 they were the earliest of
