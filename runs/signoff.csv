@@ -5,9 +5,9 @@ ipe_tile,core_area_um2,4924.77
 ipe_tile,die_area_um2,5087.37
 ipe_tile,excepted_endpoints,6
 ipe_tile,exceptions,5
-ipe_tile,hold_slack_ns,0.001645
+ipe_tile,hold_slack_ns,0.006076
 ipe_tile,period_ns,1
-ipe_tile,power_mw,7.99366
+ipe_tile,power_mw,7.99317
 ipe_tile,setup_slack_ns,0.009392
 ipe_tile,synth_cells,21168
 ipe_tile,timed_endpoints,12484

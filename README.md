@@ -32,8 +32,14 @@ abutted lane nets stay open in parasitics (a 'tool:' row). Flat timing
 meets every DR-9 hold figure at FF, and misses setup at SS (-30.8 ps),
 hold inside the tiles at FF (-3.1 ps), the top skew (156.1 ps) and the
 lane skew group (10.4 ps). Each miss stands in signoff/pending with its
-cause. The RTL is frozen at commit f5bc403 (see doc/specification.rst,
-RTL freeze). The table gives each target against its measured figure,
+cause. Run r20 (see runs/r20_port_budgets.rst) took that build on: the
+tile's hold ECO at a 6 ps margin gives SIGNOFF PASS with hold +6.1 ps at
+FF, and the top's tree and global route stages, which now read the SDC
+again once the tree stands and repeat repair while setup misses, left
+-13.4 ps on one scan input path and +20.3 ps on the `ib_ready` paths at
+global route. r20's detailed route of the top had not finished when this
+was written, so the top's routed figures below are still r19's. The RTL
+is frozen at commit f5bc403 (see doc/specification.rst, RTL freeze). The table gives each target against its measured figure,
 with the commit and run that made it. runs/runs.csv lists every run, and
 each record in runs/ gives the tool's lines.
 
@@ -46,10 +52,11 @@ each record in runs/ gives the tool's lines.
 | Tile sign-off after the slew ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks, worst slew 249.1 ps | f836c65, r10 |
 | Tile sign-off, rebuilt from main | SIGNOFF PASS | SIGNOFF PASS, 27 checks, the figures of r10 | 990600a, r13; fc40107, r17 (empty build) |
 | Tile sign-off, rebuilt on a new machine | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +9.39 ps, hold +1.65 ps (FAIL at -2.12 ps hold before the hold ECO) | bd6417e with 2825d9c, r19 |
+| Tile sign-off after the hold ECO at a 6 ps margin | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +9.39 ps, hold +6.08 ps (19 registers swapped to RVT) | 322451a, r20 |
 | Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | tile 6 chains, 2,890 flops, 0 errors; top 115 chains, 56,515 flops, 0 errors, every net with one driver (final netlists) | 2825d9c, r19 |
 | Tile physical checks (`make check-physical-tile`) | every check | all pass: 443 of 443 lane pins, outline 2.026, 57.56%, 83.35% of M6 tracks free | 2825d9c, r19 |
 | Tile setup at SS after routing and extraction | at least 0 | +9.4 ps (r10: +7.2 ps) | bd6417e with 2825d9c, r19 |
-| Tile hold at FF after routing and extraction | at least 0 | +1.6 ps after the hold ECO (r10: +5.0 ps) | bd6417e with 2825d9c, r19 |
+| Tile hold at FF after routing and extraction | at least 0 | +6.1 ps after the hold ECO at a 6 ps margin (r19: +1.6 ps at a 1 ps margin) | 322451a, r20 |
 | Tile clock insertion delay | at most 350 ps | 232.9 ps at SS, routed and extracted (r10: 209.5 ps) | bd6417e, r19 |
 | Tile clock skew | at most 80 ps | 35.9 ps at SS over 2,890 registers (r10: 27.0 ps) | bd6417e, r19 |
 | Lane skew group at SS | within 10 ps | 10.4 ps at SS, 7.5 ps at FF (flat timing; measured, not enforced; r18 11.1 ps) | 2825d9c, r19 |
@@ -70,7 +77,7 @@ each record in runs/ gives the tool's lines.
 | Flat setup at SS (`make flat-timing`) | at least 0 | -30.8 ps (func, clk, the ib_ready paths); lane hops +349.2 ps; shift not run (r18: +32.8 ps) | 2825d9c, r19 |
 | Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 242 of 27,778 checks beyond 10 ps at SS (scan_in and U-turn pins), 52 at FF (U-turn), worst +31.82 ps at g_tile[7].u_tile/upd_out[99] (r18: 244 and 54) | 2825d9c, r19 |
 | Clock-pin slew at TT | at most 60 ps | 62.872 ps on one pin of 10,275 (north_rst's register); r18 79.907 ps on 137 pins behind the directly driven clock gates | 2825d9c, r19 |
-| Top global route | no overflow | 0 overflow; setup -35.8 ps at SS (ib_ready to ib_data[85]) and hold +10.1 ps at FF after repair (estimated parasitics); r18 -26.1 and +10.0 ps | bd6417e, r19 |
+| Top global route | no overflow | 0 overflow; setup -13.4 ps at SS (scan_in[48] to g_tile[8]'s scan_in[0]; ib_ready paths +20.3 ps) and hold +10.1 ps at FF after three repair passes (estimated parasitics); r19 -35.8 and +10.1 ps | 07dd063, r20 |
 | Top detailed route | no violations | 0 after nine iterations (3 h 16 min on 14 threads, at most 25.3 GB; the ninth took 52 min on 23 violations); r18 left 1 | bd6417e, r19 |
 | Lane pins of the routed top (`make check-physical-top`) | every hop abutting, every U-turn and chain-end pin on the top's tracks | 6,202 of 6,202 hops, 886 of 886 U-turn pins, 886 of 886 chain-end pins | 2825d9c, r19 |
 | Two-sweep recompute interval | at most 40 cycles | 40 | ea0065a, r08 |
@@ -131,7 +138,7 @@ import.
 | `make ipe_top-timing-eco` | the timing ECO on the routed top: extraction, and the non-SLVT cells of every failing setup path swapped to SLVT, which keeps the wires |
 | `make scan-flush-tile`, `make scan-flush-top` | a pattern shifted through every chain of a final netlist, failing on a missed or inverted bit |
 | `make check-physical` | lane pins under R180, outline, channel, M6 tracks, SLVT share and the sum of the two IR drops |
-| `make flat-timing`, `make model-vs-flat` | flat timing of the engine at SS and FF, and the tile's Liberty models against it, with the abutted lane hops proven and given a SPEF of their own (`scripts/abutted_nets.tcl`) |
+| `make flat-timing`, `make model-vs-flat` | flat timing of the engine at SS and FF, each mode its own target (`make -k` runs shift after a miss in func), and the tile's Liberty models against it, with the abutted lane hops proven and given a SPEF of their own (`scripts/abutted_nets.tcl`); the port budgets' mean clock arrival counts the top's registers only, as sign-off and the model run see them |
 
 Each stage saves its database under build/ and is redone when the content of
 its inputs changes.
