@@ -105,8 +105,8 @@ driver, and no clock driver had a pin over 70 ps at SS (r19: one).
 
 .. image:: images/ipe_top_grt_r20.png
 
-Detailed route
---------------
+Detailed route and ECOs
+-----------------------
 
 .. list-table:: Router violations after each iteration (14 threads)
    :header-rows: 1
@@ -119,13 +119,118 @@ Detailed route
      - 23 after the eighth, 0 after the ninth (52 min); 3 h 16 min in all
    * - r20
      - 32,391, 5,442, 4,998, 490, 64, 35, 35
-     - the seventh, the first stubborn-tiles iteration, began at 06:45 on 35
-       violations (21 M2 and 9 M3 spacings, 5 M3 shorts)
+     - 0 after the seventh, the first stubborn-tiles iteration (21 M2 and
+       9 M3 spacings and 5 M3 shorts before it); 3 h 19 min in all, at
+       most 28.1 GB
 
-The route started at 03:28, and the seventh iteration was still running
-when this record was written. The route, the ECOs, the final stage, the
-GDS and the top's sign-off of r20 had therefore not run when the session
-landed, and no r20 figure of the routed top exists.
+The route ECO found no marker. The timing ECO read the extracted top and
+passed it on unchanged:
+
+.. code-block:: text
+
+   Routed top before the ECO
+   worst slack max 6.6
+   worst slack min 2.3
+   tns max 0.0
+   nothing to mend: setup is met, so the routed database passes on unchanged
+
+The final stage, the GDS and the pictures followed without a warning.
+
+.. image:: images/ipe_top_route_r20.png
+
+Sign-off of the top
+-------------------
+
+A first ``signoff run signoff/ipe_top.toml -j 8 --record`` was stopped
+after 12 minutes, once slack and electrical had passed and failed only on
+their pending rows (nothing failed under ``ipe_top:slack`` and
+``ipe_top:electrical``). Those rows were removed, the ``ipe_top:clocks``
+row was restated with its new figure, and the whole run was made again on
+the same database:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 371 s
+   PASS  slack        36 of 36 items passed, 372 s
+   OPEN  parasitics   0 of 3 items passed
+           fail SS: 6202 of 53978 loaded nets have no or partial parasitics (unrouted or open?): forward_lane\[1000\], ... [open: tool: ...]
+   OPEN  clocks       14 of 16 items passed, 725 s
+           fail slew/func/TT: 60.176 ps (at most 60), u_output_stage/g_buffer[1].g_slot[11].entry[116]$_DFF_P_/CLK; 1 of 10275 pins over
+   PASS  routing      6 of 6 items passed, 1039 s
+   PASS  mutants      2 of 2 items passed, 1669 s
+   PASS  drc          3 of 3 items passed, 2312 s
+   figures: ... cell_area_um2=7683.8 wire_length_um=5.5819e+05 power_mw=167.32 period_ns=1 setup_slack_ns=0.006164 hold_slack_ns=0.002279 timed_endpoints=56177
+   SIGNOFF OPEN ipe_top (not signed off): 27 passed; open: parasitics, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup passes at SS (+6.2 ps; r19 -55.5 ps) and hold at FF (+2.3 ps), and
+no pin misses the slew limit. The two open items have pending rows:
+parasitics is the 'tool:' row for the 6,202 abutted lane nets, tried
+again with the same result, and one clock pin is 0.176 ps over 60 ps at
+TT. The run took 39 minutes. ``make check-physical`` then passed every
+check on both levels (top SLVT 16.80%, IR sum VDD 1.019%, VSS 2.144%).
+
+Project checks
+--------------
+
+Flat timing, the model comparison and the scan flush ran on the final
+netlists beside the top's sign-off, with the flat run's port-budget change
+of d23a512 (``make -k flat-timing model-vs-flat``, ``make
+scan-flush-tile scan-flush-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r19
+     - r20
+   * - Scan flush, tile and top
+     - 6 chains, 2,890 flops; 115 chains, 56,515 flops; 0 errors
+     - the same, 0 errors
+   * - Flat setup at SS, func and shift
+     - -30.8 ps (the ``ib_ready`` paths); shift not run
+     - +5.9 ps; shift +832.8 ps
+   * - Flat hold at FF, func and shift
+     - -3.1 ps inside every tile; top to tiles +15.4 ps; shift not run
+     - +1.7 ps; top to tiles +4.0 ps; shift +2.3 ps (top to tiles
+       +5.5 ps, tiles to top +40.3 ps)
+   * - DR-9 at FF: lane hops, U-turn, chain ends
+     - +95.4, +139.0, +26.6 ps
+     - +72.6, +136.7, +32.3 ps
+   * - Top root to any flop at SS
+     - 529.7 ps
+     - 530.4 ps
+   * - Top skew at SS, FF (both levels' registers)
+     - 156.1 ps, 96.1 ps
+     - 129.7 ps, 77.2 ps
+   * - Neighbour skew at the tiles' clock pins, SS and FF
+     - 16.6 ps at SS
+     - 38.5 ps at SS, 32.6 ps at FF
+   * - Lane skew group at SS, FF
+     - 10.4 ps, 7.5 ps
+     - 10.4 ps, 7.5 ps
+   * - Tile models against flat, beyond 10 ps
+     - 242 (SS), 52 (FF), worst +31.82 ps
+     - 58 (SS), 54 (FF), all at the U-turn pins of tiles 7 and 8; worst
+       +39.44 ps at SS at ``g_tile[7].u_tile/upd_out[26]``
+
+Flat timing misses the top skew (129.7 ps against 100), the neighbour skew
+(38.5 ps against 20) and the lane skew group (10.4 ps against 10) at SS,
+and the neighbour skew at FF. The tiles' clock pins read, at SS:
+
+.. code-block:: text
+
+   clock pin tile  3  261.1 ps, tile  4  223.0 ps, apart  38.1 ps
+   clock pin tile  4  223.0 ps, tile  5  223.1 ps, apart   0.1 ps
+   ...
+   clock pin tile 10  215.5 ps, tile 11  214.2 ps, apart   1.3 ps
+   clock pin tile 11  214.2 ps, tile 12  252.7 ps, apart  38.5 ps
+
+Tiles 0 to 3 and 12 to 15 land at 252.7 to 266.4 ps and tiles 4 to 11 at
+214.2 to 228.4 ps, so the outer and inner branches of the tiles' H-tree
+came out of routing about 40 ps apart; the tree stage's placed estimate
+had all sixteen within 1.3 ps, and global route 233.0 to 262.9 ps. In r19
+the same tree read 16.6 ps. The cause was not read further in this
+session.
 
 Flat timing against the model run
 ---------------------------------
@@ -142,7 +247,9 @@ The flat run now measures that mean over the top's registers alone
 four-tile test case with an SDC that uses ``at_mean_arrival``
 (``tests/cases/flat_timing/case_mean.sdc``) the model comparison passes;
 with the filter taken out of a copy of the script it failed by 13.27 ps at
-``fwd_in[0]``. The filter has not yet run on the whole engine.
+``fwd_in[0]``. On r20's engine the flat run left 46,240 tile register
+pins out, and the checks beyond 10 ps fell from 242 to 58 at SS, all of
+them now at the U-turn pins between tiles 7 and 8.
 
 Later change to the tree stage
 ------------------------------
@@ -175,10 +282,7 @@ spread over 115.3 ps. The change has not run in a whole build.
 Not run or not read
 -------------------
 
-- The top's detailed route was not finished when the session landed, so
-  the route ECO, the timing ECO, the final stage, the GDS, the top's
-  sign-off, flat timing, the model comparison, the scan flush and the
-  physical checks of r20 were not run. The top's figures in the README
-  stay those of r19.
 - The split of gate leaves (a342056) ran only in the scratch tree stage
-  above.
+  above; main's tree stage differs from the one that built r20's top.
+- The cause of the 40 ps between the inner and outer branches of the
+  tiles' H-tree after routing was not read.

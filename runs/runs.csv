@@ -24,4 +24,5 @@ r18,2026-12-23,40bb9c8 with c722b1f/b5e8e18 timing ECO,ipe_top,detailed route (1
 r19,2026-12-23,bd6417e (make signoff) with 2825d9c's hold ECO,ipe_tile,signoff PASS (rebuilt from an empty build on a new machine; first sign-off failed hold by 2.1 ps before the hold ECO),+0.0094,0.000,+0.0016 FF,0,0,3310,,r19_new_machine.rst
 r19,2026-12-23,bd6417e (make signoff) with 2825d9c (make -o after the tile hold ECO),ipe_top,detailed route (0 violations) and whole sign-off recorded (FAIL: slack electrical record; drc lvs routing pass),-0.0555,-0.386,+0.0036 FF,0,0,7677,,r19_new_machine.rst
 r20,2026-12-24,322451a (tile hold ECO at a 6 ps margin; make ipe_tile-views on r19's build),ipe_tile,signoff PASS (19 registers swapped to RVT),+0.0094,0.000,+0.0061 FF,0,0,3310,,r20_port_budgets.rst
-r20,2026-12-24,07dd063 (make ipe_top-gds on r19's build; tree stage onward),ipe_top,global route (repair in three passes); detailed route not finished at landing,-0.0134,-0.013,+0.0101 FF,0,,,,r20_port_budgets.rst
+r20,2026-12-24,07dd063 (make ipe_top-gds on r19's build; tree stage onward),ipe_top,global route (repair in three passes),-0.0134,-0.013,+0.0101 FF,0,,,,r20_port_budgets.rst
+r20,2026-12-24,07dd063 (make ipe_top-gds on r19's build; tree stage onward),ipe_top,detailed route (0 violations after seven iterations) and whole sign-off recorded (OPEN: parasitics tool; clocks 60.176 ps at TT),+0.0062,0.000,+0.0023 FF,0,0,7684,,r20_port_budgets.rst

@@ -11,35 +11,30 @@ market data, keeps the edge table and the path memories in three SRAMs,
 schedules the sweeps and sends out the implied book. It is built on ASAP7 at
 1.0 GHz.
 
-![Routed top with its 16 tiles, run r19](runs/images/ipe_top_route_r19.png)
+![Routed top with its 16 tiles, run r20](runs/images/ipe_top_route_r20.png)
 
-![Routed tile, run r19](runs/images/ipe_tile_route_r19.png)
+![Routed tile, run r19 (r20's hold ECO swapped threshold voltages only, so the picture is the same)](runs/images/ipe_tile_route_r19.png)
 
 ## Status
 
-The engine is not signed off. Run r19 (see runs/r19_new_machine.rst)
-rebuilt both levels from an empty build on a new machine, at commit
-bd6417e with the tile hold ECO of 2825d9c. The tile passes its whole
-sign-off (SIGNOFF PASS, setup +9.4 ps at SS, hold +1.6 ps at FF) after
-the new hold ECO stage mended two scan data paths that routing had left
-2.1 and 1.0 ps short. The top routed with no violation, and its first
-whole recorded `signoff run` gave SIGNOFF FAIL with 25 checks passed,
-drc, lvs, routing, rtl, equiv and levels among them. Setup misses by
-55.5 ps at SS on the `ib_ready` input paths, whose 48-load net needs
-splitting, two pins miss the slew limit at SS by up to 4.7 ps, one clock
-pin has 62.9 ps of slew at TT (r18: 137 pins up to 79.9 ps), and the
-abutted lane nets stay open in parasitics (a 'tool:' row). Flat timing
-meets every DR-9 hold figure at FF, and misses setup at SS (-30.8 ps),
-hold inside the tiles at FF (-3.1 ps), the top skew (156.1 ps) and the
-lane skew group (10.4 ps). Each miss stands in signoff/pending with its
-cause. Run r20 (see runs/r20_port_budgets.rst) took that build on: the
-tile's hold ECO at a 6 ps margin gives SIGNOFF PASS with hold +6.1 ps at
-FF, and the top's tree and global route stages, which now read the SDC
-again once the tree stands and repeat repair while setup misses, left
--13.4 ps on one scan input path and +20.3 ps on the `ib_ready` paths at
-global route. r20's detailed route of the top had not finished when this
-was written, so the top's routed figures below are still r19's. The RTL
-is frozen at commit f5bc403 (see doc/specification.rst, RTL freeze). The table gives each target against its measured figure,
+The engine is not signed off. Run r20 (see runs/r20_port_budgets.rst)
+took r19's build on at commit 07dd063. The tile passes its whole sign-off
+(SIGNOFF PASS, setup +9.4 ps at SS, hold +6.1 ps at FF) after its hold
+ECO at a 6 ps margin. The top's tree and global route stages now read the
+SDC again once the tree stands and repeat repair while setup misses; the
+top routed with no violation, and its whole recorded `signoff run` gave
+SIGNOFF OPEN with 27 checks passed, among them slack (setup +6.2 ps at
+SS, hold +2.3 ps at FF), electrical, drc, lvs, routing and levels. The
+two open items stand in signoff/pending: the abutted lane nets in
+parasitics (a 'tool:' row) and one clock pin at 60.176 ps of slew at TT
+against 60. Flat timing meets setup (+5.9 ps at SS), hold (+1.7 ps at FF)
+and every DR-9 figure, and misses the top skew (129.7 ps), the lane skew
+group (10.4 ps) and the chain neighbours' clock pins (38.5 ps, the tiles'
+H-tree branches after routing); the tile models differ from flat timing
+beyond 10 ps only at the U-turn pins. Each miss stands in signoff/pending
+with its cause. Commit a342056 changed the top's tree stage after r20 and
+has run only in a scratch tree stage. The RTL is frozen at commit f5bc403
+(see doc/specification.rst, RTL freeze). The table gives each target against its measured figure,
 with the commit and run that made it. runs/runs.csv lists every run, and
 each record in runs/ gives the tool's lines.
 
@@ -53,32 +48,32 @@ each record in runs/ gives the tool's lines.
 | Tile sign-off, rebuilt from main | SIGNOFF PASS | SIGNOFF PASS, 27 checks, the figures of r10 | 990600a, r13; fc40107, r17 (empty build) |
 | Tile sign-off, rebuilt on a new machine | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +9.39 ps, hold +1.65 ps (FAIL at -2.12 ps hold before the hold ECO) | bd6417e with 2825d9c, r19 |
 | Tile sign-off after the hold ECO at a 6 ps margin | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +9.39 ps, hold +6.08 ps (19 registers swapped to RVT) | 322451a, r20 |
-| Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | tile 6 chains, 2,890 flops, 0 errors; top 115 chains, 56,515 flops, 0 errors, every net with one driver (final netlists) | 2825d9c, r19 |
+| Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | tile 6 chains, 2,890 flops, 0 errors; top 115 chains, 56,515 flops, 0 errors, every net with one driver (final netlists) | 07dd063, r20 |
 | Tile physical checks (`make check-physical-tile`) | every check | all pass: 443 of 443 lane pins, outline 2.026, 57.56%, 83.35% of M6 tracks free | 2825d9c, r19 |
 | Tile setup at SS after routing and extraction | at least 0 | +9.4 ps (r10: +7.2 ps) | bd6417e with 2825d9c, r19 |
 | Tile hold at FF after routing and extraction | at least 0 | +6.1 ps after the hold ECO at a 6 ps margin (r19: +1.6 ps at a 1 ps margin) | 322451a, r20 |
 | Tile clock insertion delay | at most 350 ps | 232.9 ps at SS, routed and extracted (r10: 209.5 ps) | bd6417e, r19 |
 | Tile clock skew | at most 80 ps | 35.9 ps at SS over 2,890 registers (r10: 27.0 ps) | bd6417e, r19 |
-| Lane skew group at SS | within 10 ps | 10.4 ps at SS, 7.5 ps at FF (flat timing; measured, not enforced; r18 11.1 ps) | 2825d9c, r19 |
+| Lane skew group at SS | within 10 ps | 10.4 ps at SS, 7.5 ps at FF (flat timing; measured, not enforced; r19 the same, r18 11.1 ps) | 07dd063, r20 |
 | Tile outline | about 2:1 at 58% | 50.274 x 100.710 um, 58.5% placed | a8b9869, r02 |
 | Lane pins matched west to east | every pin, M4 | 443 of 443 | ea0065a, CI floorplan check |
 | M6 tracks free over the tile | over one third | 37.0% | a8b9869, r02 |
 | Channel between rows | at most 10 um | 7.56 um (routed top, `make check-physical-top`) | 515ac53, r17; 2825d9c, r19 |
-| SLVT share | at most 35% | tile 9.45%, top 16.78% (routed, `make check-physical`) | 2825d9c, r19 |
+| SLVT share | at most 35% | tile 9.45%, top 16.80% (routed, `make check-physical`) | 07dd063, r20 |
 | Tile static IR drop | at most 1% | 0.319% VDD, 0.297% VSS | 2825d9c, r19 |
-| Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; failed slack (setup -55.5 ps), electrical (2 slew pins) and record (a stale pending row); open parasitics ('tool:') and clocks (62.9 ps at TT). r18 was not run whole on a correct database | 2825d9c, r19 |
+| Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open parasitics ('tool:') and clocks (60.176 ps at TT on one pin); r19 SIGNOFF FAIL on slack and electrical | 07dd063, r20 |
 | Top LVS (`signoff run`) | no open, short or port fault | passes (metal and vias traced to every pin; the tile traced to its pins) | da124f6, r16; 515ac53, r17; 40bb9c8 with b5e8e18's timing ECO, r18 (`--only`); 2825d9c, r19 |
 | Top DRC (`signoff run`, 244 of 1,219 windows) | no marker in a rule that stock blocks keep | 0 (r16: 32,998 V6.S.1-2-3 markers at the rail stacks, mended by a 78 nm cut pitch) | 515ac53, r17; 2825d9c, r19 |
-| Top setup and hold after routing and extraction | at least 0 | setup -55.5 ps at SS (func, ib_ready to ib_data[85], 20 endpoints), hold passes at FF (sign-off, with the tile's min view); the timing ECO read -55.3 ps and found no cell to swap (r18: +19.8 and +0.9 ps) | 2825d9c, r19 |
+| Top setup and hold after routing and extraction | at least 0 | setup +6.2 ps at SS, hold +2.3 ps at FF (sign-off; the flow's timing ECO read +6.6 and +2.3 ps and swapped nothing); r19 -55.5 ps setup on the ib_ready paths | 07dd063, r20 |
 | Top static IR drop | at most 2% | VDD 0.700%, VSS 1.847% | 2825d9c, r19 |
-| Sum of the two levels' IR drops (`make check-physical-top`) | at most 3% | VDD 1.019%, VSS 2.144% | 2825d9c, r19 |
-| Top root to any flop, top skew, neighbour skew | 595, 100, 20 ps | 529.7, 156.1, 16.6 ps at SS (flat timing of the routed engine; r18 521.5, 111.0, 12.9) | 2825d9c, r19 |
-| Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +95.4, +139.0, +26.6 ps; whole engine -3.1 ps (func, inside every tile, upd_out[10] to entry_q[2]/SI), top to tiles +15.4 ps; shift not run | 2825d9c, r19 |
-| Flat setup at SS (`make flat-timing`) | at least 0 | -30.8 ps (func, clk, the ib_ready paths); lane hops +349.2 ps; shift not run (r18: +32.8 ps) | 2825d9c, r19 |
-| Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 242 of 27,778 checks beyond 10 ps at SS (scan_in and U-turn pins), 52 at FF (U-turn), worst +31.82 ps at g_tile[7].u_tile/upd_out[99] (r18: 244 and 54) | 2825d9c, r19 |
-| Clock-pin slew at TT | at most 60 ps | 62.872 ps on one pin of 10,275 (north_rst's register); r18 79.907 ps on 137 pins behind the directly driven clock gates | 2825d9c, r19 |
+| Sum of the two levels' IR drops (`make check-physical-top`) | at most 3% | VDD 1.019%, VSS 2.144% | 2825d9c, r19; 07dd063, r20 |
+| Top root to any flop, top skew, neighbour skew | 595, 100, 20 ps | 530.4, 129.7, 38.5 ps at SS (flat timing of the routed engine; FF 334.2, 77.2, 32.6; r19 529.7, 156.1, 16.6 at SS) | 07dd063, r20 |
+| Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +72.6, +136.7, +32.3 ps; whole engine +1.7 ps (func) and +2.3 ps (shift), top to tiles +4.0 ps (r19: -3.1 ps inside every tile) | 07dd063, r20 |
+| Flat setup at SS (`make flat-timing`) | at least 0 | +5.9 ps (func, clk), +832.8 ps (shift); lane hops +323.1 ps (r19: -30.8 ps, shift not run) | 07dd063, r20 |
+| Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 58 of 27,778 checks beyond 10 ps at SS and 54 at FF, all at the U-turn pins of tiles 7 and 8, worst +39.44 ps at g_tile[7].u_tile/upd_out[26] (r19: 242 and 52; its 192 scan_in checks came from a reference register that the flat run now picks as the model run does) | 07dd063 with d23a512, r20 |
+| Clock-pin slew at TT | at most 60 ps | 60.176 ps on one pin of 10,275 (g_buffer[1].g_slot[11].entry[116], behind its gate's tree); r19 62.872 ps on north_rst's register, now on a leaf | 07dd063, r20 |
 | Top global route | no overflow | 0 overflow; setup -13.4 ps at SS (scan_in[48] to g_tile[8]'s scan_in[0]; ib_ready paths +20.3 ps) and hold +10.1 ps at FF after three repair passes (estimated parasitics); r19 -35.8 and +10.1 ps | 07dd063, r20 |
-| Top detailed route | no violations | 0 after nine iterations (3 h 16 min on 14 threads, at most 25.3 GB; the ninth took 52 min on 23 violations); r18 left 1 | bd6417e, r19 |
+| Top detailed route | no violations | 0 after seven iterations (3 h 19 min on 14 threads, at most 28.1 GB; the seventh, the first stubborn-tiles pass, began on 35 violations); r19 0 after nine | 07dd063, r20 |
 | Lane pins of the routed top (`make check-physical-top`) | every hop abutting, every U-turn and chain-end pin on the top's tracks | 6,202 of 6,202 hops, 886 of 886 U-turn pins, 886 of 886 chain-end pins | 2825d9c, r19 |
 | Two-sweep recompute interval | at most 40 cycles | 40 | ea0065a, r08 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 85% | ea0065a, r08 |
