@@ -30,7 +30,7 @@ TOP_ORFS_RESULTS = $(TOP_BUILD)/synth/results/asap7/ipe_top/base
 
 TOP_CHAINS = flow/ipe_top/scan_chains.tsv
 
-.PHONY: ipe_top-chains ipe_top-cts ipe_top-grt ipe_top-route ipe_top-eco ipe_top-timing-eco ipe_top-final ipe_top-gds ipe_top-route-image
+.PHONY: ipe_top-chains ipe_top-cts ipe_top-grt ipe_top-route ipe_top-eco ipe_top-timing-eco ipe_top-clock-eco ipe_top-final ipe_top-gds ipe_top-route-image
 .PHONY: ipe_top-views ipe_top-synth ipe_top-scan ipe_top-floorplan ipe_top-pins ipe_top-pdn ipe_top-place \
 	ipe_top-timing ipe_top-sources ipe_top-check ipe_top-image top-force
 ipe_top-views: $(TOP_EARLY_VIEWS)/ipe_tile.lef $(TOP_EARLY_VIEWS)/ipe_tile_ss.lib $(TOP_EARLY_VIEWS)/ipe_tile_tt.lib \
@@ -189,9 +189,16 @@ $(eval $(call top_stamp,timing_eco,$(TOP_BUILD)/top_8_eco.odb $(TOP_SDC) $(TOP_S
 $(TOP_BUILD)/top_8_timing.odb: $(TOP_BUILD)/stamps/timing_eco
 	$(call top_stage,top_timing_eco,top_8_timing,$(TOP_ROUTE_THREADS))
 
+# Clock ECO: drivers of clock pins over the slew target at TT swapped to SLVT in place
+ipe_top-clock-eco: $(TOP_BUILD)/top_8_clock.odb
+$(eval $(call top_stamp,clock_eco,$(TOP_BUILD)/top_8_timing.odb $(TOP_SDC) $(TOP_VIEWS)/ipe_tile_tt.lib \
+	$(TOP_STAGE_SCRIPTS) flow/scripts/top_clock_eco.tcl))
+$(TOP_BUILD)/top_8_clock.odb: $(TOP_BUILD)/stamps/clock_eco
+	$(call top_stage,top_clock_eco,top_8_clock,$(TOP_ROUTE_THREADS))
+
 # Fillers, final database, DEF, netlist and parasitics
 ipe_top-final: $(TOP_BUILD)/6_final.odb
-$(eval $(call top_stamp,final,$(TOP_BUILD)/top_8_timing.odb $(TOP_STAGE_SCRIPTS) flow/scripts/top_final.tcl))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/top_8_clock.odb $(TOP_STAGE_SCRIPTS) flow/scripts/top_final.tcl))
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 	$(call top_stage,top_final,top_9_final)
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb

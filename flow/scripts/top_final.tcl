@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/top_setup.tcl
 read_top_libraries
-read_db $build_dir/top_8_timing.odb
+read_db $build_dir/top_8_clock.odb
 set block [ord::get_db_block]
 
 # Fill every gap in the rows with plain fillers of each threshold voltage
