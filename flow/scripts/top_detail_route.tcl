@@ -5,7 +5,7 @@ read_db $build_dir/top_7_grt.odb
 
 # Route on the global router's layers
 # The M8 obstruction stays until the final stage, so the detailed router keeps signals off the bump mesh too.
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock M4-M5
 
 # Stop after twelve iterations
 # The router starts its stubborn-tiles iterations once a guides-tiles iteration removes nothing, and their memory

@@ -20,7 +20,16 @@ set reports $build_dir/reports
 set die [$block getDieArea]
 set m8_block [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
   [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set_routing_layers -signal M2-M8 -clock M4-M8
+
+# Keep the clock trunks on M4 and M5
+# The router's clock range covers the nets that drive clock buffers alone: the tiles' H-tree and the register
+# tree's upper levels. With M4 to M8 open, run r20 put the H-tree's trunk on M4 (115 um) to the west and on M6
+# (85 um) to the east, and M4 has 1.7 times M6's resistance. Sign-off's parasitics then put the west branch
+# buffers' inputs 23.5 ps later than the east ones, with a 126 ps edge against 68 ps, and the west tiles' clock
+# pins about 40 ps after the east ones; tiles 3 and 4, and 11 and 12, are chain neighbours across that split.
+# On M4 and M5 alone every horizontal trunk is on M4 and every vertical one on M5, whose resistance (19 ohm/um)
+# is the one that the tree stage estimates clock wires with, so the balance that the tree stage makes holds.
+set_routing_layers -signal M2-M8 -clock M4-M5
 set_global_routing_layer_adjustment M2-M8 [setting TOP_LAYER_ADJUSTMENT 0.25]
 
 # Give the vertical layers over the U-turn more of their tracks

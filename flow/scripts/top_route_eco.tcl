@@ -13,7 +13,7 @@
 source [file dirname [info script]]/top_setup.tcl
 read_db $build_dir/top_8_route.odb
 set block [ord::get_db_block]
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock M4-M5
 
 set supply_nets {VDD VSS}
 set pin_margin [setting TOP_ECO_PIN_MARGIN 0.1]

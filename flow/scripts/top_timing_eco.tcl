@@ -5,7 +5,7 @@ read_top_corners
 read_db $build_dir/top_8_eco.odb
 set block [ord::get_db_block]
 set_top_rc
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock M4-M5
 set_dont_use [setting TOP_DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 set reports $build_dir/reports
 file mkdir $build_dir/extract
