@@ -26,3 +26,4 @@ r19,2026-12-23,bd6417e (make signoff) with 2825d9c (make -o after the tile hold 
 r20,2026-12-24,322451a (tile hold ECO at a 6 ps margin; make ipe_tile-views on r19's build),ipe_tile,signoff PASS (19 registers swapped to RVT),+0.0094,0.000,+0.0061 FF,0,0,3310,,r20_port_budgets.rst
 r20,2026-12-24,07dd063 (make ipe_top-gds on r19's build; tree stage onward),ipe_top,global route (repair in three passes),-0.0134,-0.013,+0.0101 FF,0,,,,r20_port_budgets.rst
 r20,2026-12-24,07dd063 (make ipe_top-gds on r19's build; tree stage onward),ipe_top,detailed route (0 violations after seven iterations) and whole sign-off recorded (OPEN: parasitics tool; clocks 60.176 ps at TT),+0.0062,0.000,+0.0023 FF,0,0,7684,,r20_port_budgets.rst
+r21,2026-12-24,07dd063 with 2fe29a7 (make ipe_top-gds on r20's routed top; clock ECO onward),ipe_top,clock ECO (one leaf buffer to SLVT) and whole sign-off recorded (OPEN: parasitics tool only),+0.0065,0.000,+0.0023 FF,0,0,7684,,r21_clock_eco.rst

@@ -22,7 +22,7 @@ ipe_top,hold_slack_ns,0.002279
 ipe_top,max_delays_ns,1
 ipe_top,period_ns,1
 ipe_top,power_mw,167.317
-ipe_top,setup_slack_ns,0.006164
+ipe_top,setup_slack_ns,0.006499
 ipe_top,synth_cells,44543
 ipe_top,timed_endpoints,56177
 ipe_top,wire_length_um,558195

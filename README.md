@@ -21,19 +21,22 @@ The engine is not signed off. Run r20 (see runs/r20_port_budgets.rst)
 took r19's build on at commit 07dd063. The tile passes its whole sign-off
 (SIGNOFF PASS, setup +9.4 ps at SS, hold +6.1 ps at FF) after its hold
 ECO at a 6 ps margin. The top's tree and global route stages now read the
-SDC again once the tree stands and repeat repair while setup misses; the
-top routed with no violation, and its whole recorded `signoff run` gave
-SIGNOFF OPEN with 27 checks passed, among them slack (setup +6.2 ps at
-SS, hold +2.3 ps at FF), electrical, drc, lvs, routing and levels. The
-two open items stand in signoff/pending: the abutted lane nets in
-parasitics (a 'tool:' row) and one clock pin at 60.176 ps of slew at TT
-against 60. Flat timing meets setup (+5.9 ps at SS), hold (+1.7 ps at FF)
-and every DR-9 figure, and misses the top skew (129.7 ps), the lane skew
-group (10.4 ps) and the chain neighbours' clock pins (38.5 ps, the tiles'
-H-tree branches after routing); the tile models differ from flat timing
-beyond 10 ps only at the U-turn pins. Each miss stands in signoff/pending
-with its cause. Commit a342056 changed the top's tree stage after r20 and
-has run only in a scratch tree stage. The RTL is frozen at commit f5bc403
+SDC again once the tree stands and repeat repair while setup misses, and
+the top routed with no violation. Run r21 (runs/r21_clock_eco.rst) added
+the clock ECO stage to r20's routed top: one leaf buffer in SLVT took the
+last clock pin from 60.176 to 59.018 ps at TT. Its whole recorded `signoff
+run` gave SIGNOFF OPEN with 28 checks passed, among them slack (setup
++6.5 ps at SS, hold +2.3 ps at FF), clocks, electrical, drc, lvs, routing
+and levels; the one open item is parasitics, the abutted lane nets, a
+'tool:' row in signoff/pending. Flat timing of r20 meets setup (+5.9 ps
+at SS), hold (+1.7 ps at FF) and every DR-9 figure, and misses the top
+skew (129.7 ps), the lane skew group (10.4 ps) and the chain neighbours'
+clock pins (38.5 ps); the tile models differ from flat timing beyond
+10 ps only at the U-turn pins. Each miss stands in signoff/pending with
+its cause. The neighbour skew came from the H-tree's trunk, routed on M4
+to the west and M6 to the east; commit 16f25a8 keeps clock trunks on M4
+and M5, and with the tree stage of commit a342056 it is being rebuilt as
+run r22. The RTL is frozen at commit f5bc403
 (see doc/specification.rst, RTL freeze). The table gives each target against its measured figure,
 with the commit and run that made it. runs/runs.csv lists every run, and
 each record in runs/ gives the tool's lines.
@@ -61,17 +64,17 @@ each record in runs/ gives the tool's lines.
 | Channel between rows | at most 10 um | 7.56 um (routed top, `make check-physical-top`) | 515ac53, r17; 2825d9c, r19 |
 | SLVT share | at most 35% | tile 9.45%, top 16.80% (routed, `make check-physical`) | 07dd063, r20 |
 | Tile static IR drop | at most 1% | 0.319% VDD, 0.297% VSS | 2825d9c, r19 |
-| Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open parasitics ('tool:') and clocks (60.176 ps at TT on one pin); r19 SIGNOFF FAIL on slack and electrical | 07dd063, r20 |
+| Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open parasitics only ('tool:'); r20 27 passed with clocks open too (60.176 ps at TT), r19 SIGNOFF FAIL on slack and electrical | 07dd063 with 2fe29a7, r21 |
 | Top LVS (`signoff run`) | no open, short or port fault | passes (metal and vias traced to every pin; the tile traced to its pins) | da124f6, r16; 515ac53, r17; 40bb9c8 with b5e8e18's timing ECO, r18 (`--only`); 2825d9c, r19 |
 | Top DRC (`signoff run`, 244 of 1,219 windows) | no marker in a rule that stock blocks keep | 0 (r16: 32,998 V6.S.1-2-3 markers at the rail stacks, mended by a 78 nm cut pitch) | 515ac53, r17; 2825d9c, r19 |
-| Top setup and hold after routing and extraction | at least 0 | setup +6.2 ps at SS, hold +2.3 ps at FF (sign-off; the flow's timing ECO read +6.6 and +2.3 ps and swapped nothing); r19 -55.5 ps setup on the ib_ready paths | 07dd063, r20 |
+| Top setup and hold after routing and extraction | at least 0 | setup +6.5 ps at SS, hold +2.3 ps at FF (sign-off after the clock ECO; r20 +6.2 and +2.3 ps; the flow's timing ECO read +6.6 and +2.3 ps and swapped nothing); r19 -55.5 ps setup on the ib_ready paths | 07dd063 with 2fe29a7, r21 |
 | Top static IR drop | at most 2% | VDD 0.700%, VSS 1.847% | 2825d9c, r19 |
 | Sum of the two levels' IR drops (`make check-physical-top`) | at most 3% | VDD 1.019%, VSS 2.144% | 2825d9c, r19; 07dd063, r20 |
 | Top root to any flop, top skew, neighbour skew | 595, 100, 20 ps | 530.4, 129.7, 38.5 ps at SS (flat timing of the routed engine; FF 334.2, 77.2, 32.6; r19 529.7, 156.1, 16.6 at SS) | 07dd063, r20 |
 | Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +72.6, +136.7, +32.3 ps; whole engine +1.7 ps (func) and +2.3 ps (shift), top to tiles +4.0 ps (r19: -3.1 ps inside every tile) | 07dd063, r20 |
 | Flat setup at SS (`make flat-timing`) | at least 0 | +5.9 ps (func, clk), +832.8 ps (shift); lane hops +323.1 ps (r19: -30.8 ps, shift not run) | 07dd063, r20 |
 | Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 58 of 27,778 checks beyond 10 ps at SS and 54 at FF, all at the U-turn pins of tiles 7 and 8, worst +39.44 ps at g_tile[7].u_tile/upd_out[26] (r19: 242 and 52; its 192 scan_in checks came from a reference register that the flat run now picks as the model run does) | 07dd063 with d23a512, r20 |
-| Clock-pin slew at TT | at most 60 ps | 60.176 ps on one pin of 10,275 (g_buffer[1].g_slot[11].entry[116], behind its gate's tree); r19 62.872 ps on north_rst's register, now on a leaf | 07dd063, r20 |
+| Clock-pin slew at TT | at most 60 ps | 59.018 ps on g_buffer[1].g_slot[11].entry[116], 0 of 10,275 pins over, after the clock ECO swapped its leaf buffer to SLVT (r20 60.176 ps; r19 62.872 ps on north_rst's register, now on a leaf) | 07dd063 with 2fe29a7, r21 |
 | Top global route | no overflow | 0 overflow; setup -13.4 ps at SS (scan_in[48] to g_tile[8]'s scan_in[0]; ib_ready paths +20.3 ps) and hold +10.1 ps at FF after three repair passes (estimated parasitics); r19 -35.8 and +10.1 ps | 07dd063, r20 |
 | Top detailed route | no violations | 0 after seven iterations (3 h 19 min on 14 threads, at most 28.1 GB; the seventh, the first stubborn-tiles pass, began on 35 violations); r19 0 after nine | 07dd063, r20 |
 | Lane pins of the routed top (`make check-physical-top`) | every hop abutting, every U-turn and chain-end pin on the top's tracks | 6,202 of 6,202 hops, 886 of 886 U-turn pins, 886 of 886 chain-end pins | 2825d9c, r19 |
