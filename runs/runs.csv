@@ -27,3 +27,5 @@ r20,2026-12-24,322451a (tile hold ECO at a 6 ps margin; make ipe_tile-views on r
 r20,2026-12-24,07dd063 (make ipe_top-gds on r19's build; tree stage onward),ipe_top,global route (repair in three passes),-0.0134,-0.013,+0.0101 FF,0,,,,r20_port_budgets.rst
 r20,2026-12-24,07dd063 (make ipe_top-gds on r19's build; tree stage onward),ipe_top,detailed route (0 violations after seven iterations) and whole sign-off recorded (OPEN: parasitics tool; clocks 60.176 ps at TT),+0.0062,0.000,+0.0023 FF,0,0,7684,,r20_port_budgets.rst
 r21,2026-12-24,07dd063 with 2fe29a7 (make ipe_top-gds on r20's routed top; clock ECO onward),ipe_top,clock ECO (one leaf buffer to SLVT) and whole sign-off recorded (OPEN: parasitics tool only),+0.0065,0.000,+0.0023 FF,0,0,7684,,r21_clock_eco.rst
+r22,2026-12-24,16f25a8 (make ipe_top-grt on a copy of r20's build; tree stage onward),ipe_top,global route (repair in two passes; clock trunks on M4 and M5),+0.0100,0.000,+0.0100 FF,0,,,,r22_clock_trunks.rst
+r22,2026-12-24,16f25a8 (make ipe_top-gds ipe_top-route-image),ipe_top,detailed route (0 violations after nine iterations) and ECOs (flow extraction; sign-off stopped unfinished at the session limit),+0.0208,0.000,+0.0064 FF,0,0,,,r22_clock_trunks.rst

@@ -11,7 +11,7 @@ market data, keeps the edge table and the path memories in three SRAMs,
 schedules the sweeps and sends out the implied book. It is built on ASAP7 at
 1.0 GHz.
 
-![Routed top with its 16 tiles, run r20](runs/images/ipe_top_route_r20.png)
+![Routed top with its 16 tiles, run r22](runs/images/ipe_top_route_r22.png)
 
 ![Routed tile, run r19 (r20's hold ECO swapped threshold voltages only, so the picture is the same)](runs/images/ipe_tile_route_r19.png)
 
@@ -35,8 +35,12 @@ clock pins (38.5 ps); the tile models differ from flat timing beyond
 10 ps only at the U-turn pins. Each miss stands in signoff/pending with
 its cause. The neighbour skew came from the H-tree's trunk, routed on M4
 to the west and M6 to the east; commit 16f25a8 keeps clock trunks on M4
-and M5, and with the tree stage of commit a342056 it is being rebuilt as
-run r22. The RTL is frozen at commit f5bc403
+and M5. Run r22 (runs/r22_clock_trunks.rst) rebuilt the top with it and
+the tree stage of a342056: it routed clean, and its flat run at SS in
+func mode gives setup +18.6 ps, neighbours 19.3 ps (pass) and top skew
+106.4 ps (r20 129.7 ps). Its sign-off and its other flat runs were
+stopped unfinished at the session's time limit, so the sign-off figures
+below are r21's. The RTL is frozen at commit f5bc403
 (see doc/specification.rst, RTL freeze). The table gives each target against its measured figure,
 with the commit and run that made it. runs/runs.csv lists every run, and
 each record in runs/ gives the tool's lines.
