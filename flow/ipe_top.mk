@@ -189,10 +189,10 @@ $(eval $(call top_stamp,timing_eco,$(TOP_BUILD)/top_8_eco.odb $(TOP_SDC) $(TOP_S
 $(TOP_BUILD)/top_8_timing.odb: $(TOP_BUILD)/stamps/timing_eco
 	$(call top_stage,top_timing_eco,top_8_timing,$(TOP_ROUTE_THREADS))
 
-# Clock ECO: drivers of clock pins over the slew target at TT swapped to SLVT in place
+# Clock ECO: drivers of clock pins over the slew target at TT, and late clock branches at SS, swapped to SLVT in place
 ipe_top-clock-eco: $(TOP_BUILD)/top_8_clock.odb
 $(eval $(call top_stamp,clock_eco,$(TOP_BUILD)/top_8_timing.odb $(TOP_SDC) $(TOP_VIEWS)/ipe_tile_tt.lib \
-	$(TOP_STAGE_SCRIPTS) flow/scripts/top_clock_eco.tcl))
+	$(TOP_STAGE_SCRIPTS) flow/scripts/top_clock_eco.tcl flow/scripts/top_clock_skew.tcl))
 $(TOP_BUILD)/top_8_clock.odb: $(TOP_BUILD)/stamps/clock_eco
 	$(call top_stage,top_clock_eco,top_8_clock,$(TOP_ROUTE_THREADS))
 

@@ -1,4 +1,4 @@
-# Top clock-pin slew ECO on the routed database
+# Top clock ECO on the routed database: clock-pin slew at TT, then skew at SS
 
 source [file dirname [info script]]/top_setup.tcl
 read_db $build_dir/top_8_timing.odb
@@ -117,17 +117,27 @@ foreach entry $after {
 }
 close $channel
 
+# Write the slew swaps, then narrow the skew in a session at SS
+# The skew session reads the swaps above, so that it times the tree as it will be.
+set channel [open $build_dir/top_8_clock_slew_swaps.tcl w]
+puts $channel "# Clock slew ECO swaps, written by flow/scripts/top_clock_eco.tcl"
+dict for {name master} $swaps {
+  puts $channel "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
+}
+close $channel
+set skew_script [file normalize [file dirname [info script]]]/top_clock_skew.tcl
+exec env CLOCK_ECO_SPEF=$spef openroad -exit -no_init -no_splash $skew_script >@ stdout 2>@ stderr
+
 # Apply the swaps to the routed database as it was read, and time the result at both corners
-# Extraction drops the router's patches from the database in memory, so a second session swaps the cells on a
+# Extraction drops the router's patches from the database in memory, so a third session swaps the cells on a
 # fresh copy, as the timing ECO does.
 set swap_script $build_dir/top_8_clock_swaps.tcl
 set channel [open $swap_script w]
 puts $channel "source [file normalize [file dirname [info script]]]/top_setup.tcl"
 puts $channel "read_db $build_dir/top_8_timing.odb"
 puts $channel "set block \[ord::get_db_block\]"
-dict for {name master} $swaps {
-  puts $channel "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
-}
+puts $channel "source $build_dir/top_8_clock_slew_swaps.tcl"
+puts $channel "source $build_dir/top_8_clock_skew_swaps.tcl"
 puts $channel "write_db $build_dir/top_8_clock.odb"
 puts $channel "read_top_corners"
 puts $channel "read_spef -corner slow $spef"

@@ -138,7 +138,7 @@ import.
 | `make ipe_top-gds` | the top's scan chains, clock trees, global and detailed route, route ECO, timing ECO, clock ECO, final database, parasitics and GDS |
 | `make ipe_top-eco` | the route ECO: cells whose pins lie under the grid's via stacks move aside, and the nets of the router's last violations are routed again |
 | `make ipe_top-timing-eco` | the timing ECO on the routed top: extraction, and the non-SLVT cells of every failing setup path swapped to SLVT, which keeps the wires |
-| `make ipe_top-clock-eco` | the clock ECO on the routed top: extraction at TT, and the driver of every register or SRAM clock pin over 57 ps (sign-off's limit is 60 ps) swapped to SLVT, which keeps the wires |
+| `make ipe_top-clock-eco` | the clock ECO on the routed top: extraction at TT, and the driver of every register or SRAM clock pin over 57 ps (sign-off's limit is 60 ps) swapped to SLVT; then, at SS, the clock branches of the top's registers later than 505 ps and of the tiles' clock pins later than 245 ps swapped to SLVT from the sink upward (flow/scripts/top_clock_skew.tcl); both keep the wires |
 | `make scan-flush-tile`, `make scan-flush-top` | a pattern shifted through every chain of a final netlist, failing on a missed or inverted bit |
 | `make check-physical` | lane pins under R180, outline, channel, M6 tracks, SLVT share and the sum of the two IR drops |
 | `make flat-timing`, `make model-vs-flat` | flat timing of the engine at SS and FF, each mode its own target (`make -k` runs shift after a miss in func), and the tile's Liberty models against it, with the abutted lane hops proven and given a SPEF of their own (`scripts/abutted_nets.tcl`); the port budgets' mean clock arrival counts the top's registers only, as sign-off and the model run see them |
