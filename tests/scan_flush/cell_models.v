@@ -56,4 +56,30 @@ module ICGx5_ASAP7_75t_L (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & enable_latch;
 endmodule
+// Model the SLVT gates that the top's clock skew ECO swaps in
+module ICGx4_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK) enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx5_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK) enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
 /* verilator lint_on LATCH */
