@@ -157,8 +157,9 @@ $(TILE_BUILD)/5_2_eco.odb: export NETS_FILE = $(TILE_SLEW_NETS)
 $(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/stamps/slew_eco
 	$(call tile_stage,slew_eco,$(TILE_BUILD)/5_2_route.odb,$@)
 
-# Hold ECO on the routed tile: cells of paths that routing left short of hold are moved to a slower threshold
-# voltage in place, from extracted timing, and applied to a fresh copy of the database
+# Lane-group and hold ECO on the routed tile: the leaf buffers at both ends of the lane skew group, then the cells
+# of paths that routing left short of hold, move to another threshold voltage in place, from extracted timing, and
+# the swaps are applied to a fresh copy of the database
 $(eval $(call tile_stamp,hold_eco,$(TILE_BUILD)/5_2_eco.odb $(TILE_BUILD)/settings.tcl flow/scripts/hold_eco.tcl flow/scripts/tile_timing.tcl constraints/ipe_tile/func.sdc))
 $(TILE_BUILD)/5_2_hold.odb: $(TILE_BUILD)/stamps/hold_eco
 	$(call tile_stage,hold_eco,$(TILE_BUILD)/5_2_eco.odb,$@)

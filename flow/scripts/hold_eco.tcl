@@ -1,4 +1,4 @@
-# Tile hold ECO on the routed database
+# Tile lane-group and hold ECO on the routed database
 
 source $::env(FLOW_SETTINGS)
 source [file dirname [info script]]/tile_timing.tcl
@@ -50,6 +50,98 @@ foreach inst [$block getInsts] {
 }
 set setup_floor [expr { min([sta::worst_slack -max -corner slow], $setup_margin) }]
 puts [format "Hold margin %.1f ps; setup kept at or above %.1f ps" $hold_margin $setup_floor]
+
+# Narrow the lane skew group at the slow corner
+# DR-9 of the design review holds the lane registers and the registers that feed the lane multiplexers within
+# 10 ps. The tile's tree builder has no skew groups, and in run r22 the group spread 10.4 ps at SS in every tile,
+# from the leaf buffers of fwd_q[48] and rev_q[45] to that of g_side[0].u_incl.state[0]. The leaf buffers of the
+# latest group registers move to SLVT and those of the earliest to RVT, which keeps every wire, until the spread
+# is within the target. The hold repair below then sees the moved leaves.
+set lane_target [expr { [info exists ::env(LANE_GROUP_TARGET)] ? $::env(LANE_GROUP_TARGET) : 9.0 }]
+
+# Clock arrival at the slow corner (mean of early and late), clock pin and leaf buffer of each group register
+proc lane_group_arrivals {} {
+  set entries {}
+  foreach pin [lane_group_pins] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $times clk slow] } {
+      error "no clock arrival at [get_full_name $pin] at the slow corner"
+    }
+    set leaf ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set leaf [$iterm getInst]
+      }
+    }
+    lappend entries [list [expr { [dict get $times clk slow] * 1e12 }] [get_full_name $pin] $leaf]
+  }
+  return [lsort -real -index 0 $entries]
+}
+
+# The same cell at another threshold voltage, or "" where there is none
+proc vt_master { master vt } {
+  if { ![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base old] || $old == $vt } {
+    return ""
+  }
+  set target [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+  if { $target == "NULL" } {
+    return ""
+  }
+  if { [$target getWidth] != [$master getWidth] } {
+    error "[$target getName] and [$master getName] differ in width"
+  }
+  return $target
+}
+
+set lane_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set entries [lane_group_arrivals]
+  set low [lindex $entries 0 0]
+  set high [lindex $entries end 0]
+  set spread [expr { $high - $low }]
+  puts [format "Lane group round %d: %d registers, %.1f to %.1f ps at the slow corner, spread %.2f ps" $round \
+    [llength $entries] $low $high $spread]
+  if { $spread <= $lane_target } {
+    break
+  }
+  # Move the leaves of the registers within half the excess of either end
+  set window [expr { ($spread - $lane_target) / 2 }]
+  set moves [dict create]
+  foreach entry $entries {
+    lassign $entry arrival pin leaf
+    if { $leaf == "" || [string match ICG* [[$leaf getMaster] getName]] } {
+      continue
+    }
+    if { $arrival >= $high - $window } {
+      dict set moves [$leaf getName] [list $leaf SL $pin]
+    } elseif { $arrival <= $low + $window } {
+      dict set moves [$leaf getName] [list $leaf R $pin]
+    }
+  }
+  set round_swaps 0
+  dict for {name move} $moves {
+    lassign $move leaf vt pin
+    set master [$leaf getMaster]
+    set target [vt_master $master $vt]
+    if { $target == "" } {
+      continue
+    }
+    $leaf swapMaster $target
+    set setup [sta::worst_slack -max -corner slow]
+    if { $setup < $setup_floor } {
+      $leaf swapMaster $master
+      puts [format "  %-40s %s -> %s undone: setup %.1f ps" $name [$master getName] [$target getName] $setup]
+      continue
+    }
+    puts [format "  %-40s %s -> %s for %s, setup %.1f ps" $name [$master getName] [$target getName] $pin $setup]
+    incr round_swaps
+  }
+  incr lane_swaps $round_swaps
+  if { $round_swaps == 0 } {
+    break
+  }
+}
+puts "$lane_swaps leaf buffers of the lane group moved"
 
 # Slow down the paths that miss hold
 # The launching register goes first, then the cells of the path. A swap that takes setup at the slow corner

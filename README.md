@@ -133,7 +133,7 @@ import.
 | `make ipe_top-check` | holds the placed top to its floorplan targets |
 | `make model` | Murphi models of the update order (outside CI) |
 | `make ipe_tile-eco` | the slew search on the routed tile and the ECO that splits each net it lists |
-| `make ipe_tile-hold-eco` | the hold ECO on the routed tile: extraction, and the launching register and then the cells of every path that misses hold at FF moved to a slower threshold voltage in place, unless setup at SS pays for it |
+| `make ipe_tile-hold-eco` | the lane-group and hold ECO on the routed tile: extraction; the leaf buffers at the two ends of the lane skew group moved to SLVT (latest) and RVT (earliest) until it spreads at most 9 ps at SS; then the launching register and the cells of every path that misses hold at FF moved to a slower threshold voltage in place, unless setup at SS pays for it |
 | `make ipe_tile-views` | the routed tile's GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF, after the slew and hold ECOs; each corner has a view of the latest clock-to-output arrivals for max paths (`ipe_tile_<corner>.lib`) and one of the earliest for min paths (`ipe_tile_<corner>_min.lib`), with setup and hold measured over clock and input transition |
 | `make ipe_top-gds` | the top's scan chains, clock trees, global and detailed route, route ECO, timing ECO, clock ECO, final database, parasitics and GDS |
 | `make ipe_top-eco` | the route ECO: cells whose pins lie under the grid's via stacks move aside, and the nets of the router's last violations are routed again |
