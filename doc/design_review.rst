@@ -130,10 +130,13 @@ specification (Model check of the update order).
        comes from the whole hold equation.
      - run r05, which measured a group spread of about 10 ps, and the flat
        hold run of ``make signoff``. The tile's clock tree builder has no
-       skew groups, so the 10 ps is measured and not enforced. In run r17 the
+       skew groups, so the tree stage does not enforce the 10 ps. In run r17 the
        flat run at FF held the lane hops by +93.6 ps, the U-turn by
        +138.5 ps and the chain ends by +32.5 ps, with a group spread of
-       8.1 ps at FF and 11.1 ps at SS.
+       8.1 ps at FF and 11.1 ps at SS. Since commit 646130d the tile's hold
+       ECO stage moves the leaf buffers at both ends of the group to another
+       threshold voltage until it spreads at most 9 ps at SS (8.6 ps on
+       r22's tile in run r24; the top is not yet rebuilt on it).
    * - DR-10
      - About 115 mW over 460 by 216 um is 1.15 W/mm^2, near 2% drop with one
        source point per bump. A bump cell over the path memories feeds

@@ -1015,7 +1015,13 @@ The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add, as 2% for the top and 1% for the tile. The
 fakeram_256x128 counts 6 mW and each fakeram_256x64 4 mW. SLVT cells are at
 most 35% of each level's cells, with LVT for flops and clock buffers and RVT
-for recovery.
+for recovery. The ECO stages on the routed databases depart from that on a
+few cells, since a threshold-voltage swap keeps every wire: at the top, the
+driver of a clock pin whose slew passes 57 ps at TT, and the clock cells
+over late registers and late tiles, go to SLVT (21 clock cells in run
+r23); in the tile, the leaf buffers at the two ends of the lane skew group
+go to SLVT or RVT (five in run r24), and the hold ECO moves flops on short
+paths to RVT.
 
 Estimates
 ---------

@@ -105,16 +105,79 @@ stopped (see below):
 
 The neighbour skew now passes at SS, by 0.7 ps. The east half of the
 H-tree (tiles 4 to 11) still reaches its tiles 10 to 35 ps before the
-west half; with the trunk on M4 on both sides, the cause of what is left
-was not read.
+west half; its cause is read in r23 (runs/r23_clock_skew.rst).
 
-Not run
--------
+Sign-off and the other runs, next session
+-----------------------------------------
 
-The session's time limit came 5 h 48 min in, while the top's recorded
-``signoff run signoff/ipe_top.toml -j 10 --record`` had passed its first
-ten checks (lock to grid) and the flat runs at FF, in shift mode, the
-model comparison and the scan flush had not ended. Both were stopped, so
-r22 has no sign-off result, no FF or shift flat figures, no model
-comparison, no scan flush and no physical checks. The sign-off standing
-in the README is r21's, on r20's routed top.
+At the session's time limit, the top's sign-off had passed its first ten
+checks and the flat runs at FF, in shift mode, the model comparison and the
+scan flush had not ended. All were stopped. The next session ran them again
+on the same build, in a clone of main at 3cd56a5, whose flow files are
+those of 16f25a8.
+
+``signoff run signoff/ipe_top.toml -j 8 --record`` (47 min, beside the flat
+runs) gave:
+
+.. code-block:: text
+
+   OPEN  parasitics   0 of 3 items passed, 316 s
+           fail SS: 6202 of 53934 loaded nets have no or partial parasitics (unrouted or open?): forward_lane\[1000\], ... [open: tool: ...]
+   PASS  electrical   13 of 13 items passed, 316 s
+   PASS  slack        36 of 36 items passed, 322 s
+   PASS  clocks       16 of 16 items passed, 772 s
+   PASS  lvs          7 of 7 items passed, 816 s
+   PASS  ir           2 of 2 items passed, 984 s
+   PASS  routing      6 of 6 items passed, 1476 s
+   PASS  mutants      2 of 2 items passed, 1841 s
+   PASS  drc          3 of 3 items passed, 2820 s
+   figures: ... cell_area_um2=7682.3 wire_length_um=5.5801e+05 power_mw=167.36 period_ns=1 setup_slack_ns=0.020677 hold_slack_ns=0.006355 timed_endpoints=56177
+   SIGNOFF OPEN ipe_top (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +20.7 ps at SS (scan_in[56] to g_tile[9]'s scan_in[2]) and hold
++6.4 ps at FF (word_valid[61] to word_valid[21]'s scan input). The worst
+clock-pin slew at TT is 57.168 ps, on the pin that the clock ECO had
+moved. The one open item is the 'tool:' parasitics row, with the same
+6,202 abutted lane nets.
+
+Flat timing (``make -k flat-timing model-vs-flat``, 3 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup, func (clk)
+     - +18.6 ps
+     - +163.0 ps
+   * - Hold, func (clk)
+     - +15.5 ps
+     - +2.4 ps (inside tile 13, a scan path)
+   * - Hold, shift (clk)
+     - +25.1 ps
+     - +6.4 ps
+   * - Lane hops, U-turn, chain ends (DR-9)
+     - setup +340.3, +198.1, +247.3 ps
+     - hold +87.8, +138.7, +36.9 ps
+   * - Top root to any flop
+     - 525.2 ps
+     - 334.2 ps
+   * - Skew across the top (at most 100 ps)
+     - 106.4 ps (miss)
+     - 68.7 ps
+   * - Chain neighbours (within 20 ps)
+     - 19.3 ps
+     - 16.2 ps
+   * - Lane skew group (within 10 ps)
+     - 10.4 ps (miss)
+     - 7.5 ps
+
+The model comparison found 50 of 27,778 tile port checks beyond 10 ps at
+SS and 46 at FF, worst +31.44 ps setup and -24.26 ps hold at
+g_tile[7].u_tile/upd_out[26], all at the U-turn pins of tiles 7 and 8.
+``make scan-flush-top`` shifted 1,903 cycles through 115 chains of 56,515
+flops with 0 errors, and ``make check-physical`` passed every check: 443 of
+443 lane pin pairs, outline 2.026, 57.56%, 83.35% of M6 tracks free, 6,202
+of 6,202 hops abutting, channel 7.560 um, SLVT 9.45% in the tile and 16.83%
+at the top, and IR sums of 1.019% (VDD) and 2.144% (VSS).

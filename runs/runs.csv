@@ -29,3 +29,6 @@ r20,2026-12-24,07dd063 (make ipe_top-gds on r19's build; tree stage onward),ipe_
 r21,2026-12-24,07dd063 with 2fe29a7 (make ipe_top-gds on r20's routed top; clock ECO onward),ipe_top,clock ECO (one leaf buffer to SLVT) and whole sign-off recorded (OPEN: parasitics tool only),+0.0065,0.000,+0.0023 FF,0,0,7684,,r21_clock_eco.rst
 r22,2026-12-24,16f25a8 (make ipe_top-grt on a copy of r20's build; tree stage onward),ipe_top,global route (repair in two passes; clock trunks on M4 and M5),+0.0100,0.000,+0.0100 FF,0,,,,r22_clock_trunks.rst
 r22,2026-12-24,16f25a8 (make ipe_top-gds ipe_top-route-image),ipe_top,detailed route (0 violations after nine iterations) and ECOs (flow extraction; sign-off stopped unfinished at the session limit),+0.0208,0.000,+0.0064 FF,0,0,,,r22_clock_trunks.rst
+r22,2026-12-24,3cd56a5 (flow files of 16f25a8; signoff run --record on r22's build),ipe_top,whole sign-off recorded (OPEN: parasitics tool only),+0.0207,0.000,+0.0064 FF,0,0,7682,,r22_clock_trunks.rst
+r23,2026-12-24,9b42f98 (make ipe_top-gds on a copy of r22's build; clock ECO onward) with fe28bea for the scan flush,ipe_top,clock ECO with skew pass (21 clock cells to SLVT) and whole sign-off recorded (OPEN: parasitics tool only),+0.0211,0.000,+0.0064 FF,0,0,7682,,r23_clock_skew.rst
+r24,2026-12-24,9b42f98 with 646130d's flow files (make ipe_tile-gds on a copy of r22's tile build; hold ECO onward),ipe_tile,signoff PASS (lane group 8.6 ps at SS after five leaf swaps; not recorded; top not rebuilt),+0.0094,0.000,+0.0061 FF,0,0,3310,,r24_tile_lane_group.rst
