@@ -124,7 +124,7 @@ $(eval $(call tile_stamp,chains,$(TILE_BUILD)/3_place.odb $(TILE_BUILD)/settings
 $(TILE_BUILD)/3_2_chains.odb: export CHAINS_FILE = $(TILE_CHAINS)
 $(TILE_BUILD)/3_2_chains.odb: $(TILE_BUILD)/stamps/chains
 	$(call tile_stage,scan_chains,$(TILE_BUILD)/3_place.odb,$@)
-$(TILE_CHAINS): $(TILE_BUILD)/3_2_chains.odb
+$(TILE_CHAINS): $(TILE_BUILD)/3_2_chains.odb ;
 
 # Clock tree and repair
 $(eval $(call tile_stamp,cts,$(TILE_BUILD)/3_2_chains.odb $(TILE_BUILD)/settings.tcl flow/scripts/clock_tree.tcl flow/scripts/tile_timing.tcl flow/scripts/cell_mix.tcl constraints/ipe_tile/func.sdc))
@@ -176,7 +176,9 @@ $(TILE_BUILD)/6_final.odb: export DEF_FILE = $(TILE_BUILD)/6_final.def
 $(TILE_BUILD)/6_final.odb: export NETLIST_FILE = $(TILE_BUILD)/6_final.v
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/stamps/final
 	$(call tile_stage,final,$(TILE_BUILD)/5_3_fill.odb,$@)
-$(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.odb
+# The empty recipe makes make read the files' new dates after the stage, so that what takes them is redone in
+# the same run; without it, r24's tile stages left the GDS at its old date
+$(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.odb ;
 
 # Stream the layout
 # KLayout finds the LEFs named in its technology file relative to the DEF's folder, and a DEF read with wrong
@@ -224,7 +226,7 @@ $(TILE_VIEWS)/ipe_tile_$(1).lib: $(TILE_BUILD)/6_final.odb flow/scripts/views_ti
 	INPUT_DB=$$< FLOW_SETTINGS=$(TILE_BUILD)/settings.tcl VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=$(1) \
 	SDC_FILE=constraints/ipe_tile/func.sdc SPEF_FILE=$(TILE_BUILD)/extract/ipe_tile_$(1).spef \
 	openroad -exit -no_init -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/views_$(1).log flow/scripts/views_timing.tcl
-$(TILE_BUILD)/extract/ipe_tile_$(1).spef $(TILE_VIEWS)/ipe_tile_$(1)_min.lib: $(TILE_VIEWS)/ipe_tile_$(1).lib
+$(TILE_BUILD)/extract/ipe_tile_$(1).spef $(TILE_VIEWS)/ipe_tile_$(1)_min.lib: $(TILE_VIEWS)/ipe_tile_$(1).lib ;
 endef
 $(foreach corner,ss tt ff,$(eval $(call tile_view_lib,$(corner))))
 

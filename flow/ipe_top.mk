@@ -152,7 +152,7 @@ ipe_top-chains: $(TOP_BUILD)/top_5_chains.odb
 $(eval $(call top_stamp,chains,$(TOP_BUILD)/top_4_place.odb $(TOP_STAGE_SCRIPTS) flow/scripts/top_chains.tcl))
 $(TOP_BUILD)/top_5_chains.odb: $(TOP_BUILD)/stamps/chains
 	$(call top_stage,top_chains,top_5_chains)
-$(TOP_CHAINS): $(TOP_BUILD)/top_5_chains.odb
+$(TOP_CHAINS): $(TOP_BUILD)/top_5_chains.odb ;
 
 # Clock trees and repair
 ipe_top-cts: $(TOP_BUILD)/top_6_cts.odb
@@ -174,7 +174,7 @@ $(eval $(call top_stamp,route,$(TOP_BUILD)/top_7_grt.odb $(TOP_STAGE_SCRIPTS) fl
 $(TOP_BUILD)/top_8_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_stage,top_detail_route,top_8_route,$(TOP_ROUTE_THREADS))
 
-$(TOP_BUILD)/reports/top_route_drc.rpt: $(TOP_BUILD)/top_8_route.odb
+$(TOP_BUILD)/reports/top_route_drc.rpt: $(TOP_BUILD)/top_8_route.odb ;
 
 # Route ECO: cells off the grid's via stacks, and the last violations routed again
 ipe_top-eco: $(TOP_BUILD)/top_8_eco.odb
@@ -201,7 +201,9 @@ ipe_top-final: $(TOP_BUILD)/6_final.odb
 $(eval $(call top_stamp,final,$(TOP_BUILD)/top_8_clock.odb $(TOP_STAGE_SCRIPTS) flow/scripts/top_final.tcl))
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 	$(call top_stage,top_final,top_9_final)
-$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+# The empty recipe makes make read the files' new dates after the stage, so that what takes them is redone in
+# the same run; without it, r24's tile stages left the GDS at its old date
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
 
 # Stream the layout with the tile's own GDS
 # The SRAMs have only an abstract, so their cells stay empty in the stream.
