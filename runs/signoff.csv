@@ -7,8 +7,8 @@ ipe_tile,excepted_endpoints,6
 ipe_tile,exceptions,5
 ipe_tile,hold_slack_ns,0.006076
 ipe_tile,period_ns,1
-ipe_tile,power_mw,7.99317
-ipe_tile,setup_slack_ns,0.009392
+ipe_tile,power_mw,7.99631
+ipe_tile,setup_slack_ns,0.009383
 ipe_tile,synth_cells,21168
 ipe_tile,timed_endpoints,12484
 ipe_tile,wire_length_um,129788

@@ -36,8 +36,11 @@ Commit 646130d narrows that group in the tile's hold ECO stage: run r24
 leaf swaps, and the tile passes its sign-off; a flat probe of r24's tile
 in r23's top passes every flat figure of func mode at SS and FF. The top is not yet
 rebuilt on that tile, which its scan and tree stages take as input, so
-the lane_skew_group row stays open until `make signoff` builds both
-levels from main. The tile models differ from flat timing beyond 10 ps
+the lane_skew_group row stays open until a build of both levels from main
+measures it. Run r25 (runs/r25_lane_tile_rebuild.rst) is that build: its
+tile passes its recorded sign-off, its top reached global route with
+r22's figures, and its detailed route was still running when this
+status was written. The tile models differ from flat timing beyond 10 ps
 only at the U-turn pins, and the tiles' clock pins (232.4 to 255.4 ps)
 pass the plan's 245 ps budget at 9 of the 16 tiles; both stand in
 signoff/pending with their causes. The RTL is frozen at commit f5bc403
@@ -55,7 +58,7 @@ each record in runs/ gives the tool's lines.
 | Tile sign-off, rebuilt from main | SIGNOFF PASS | SIGNOFF PASS, 27 checks, the figures of r10 | 990600a, r13; fc40107, r17 (empty build) |
 | Tile sign-off, rebuilt on a new machine | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +9.39 ps, hold +1.65 ps (FAIL at -2.12 ps hold before the hold ECO) | bd6417e with 2825d9c, r19 |
 | Tile sign-off after the hold ECO at a 6 ps margin | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +9.39 ps, hold +6.08 ps (19 registers swapped to RVT) | 322451a, r20 |
-| Tile sign-off after the lane-group ECO | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +9.38 ps, hold +6.08 ps (five leaf buffers moved, then 19 cells to RVT; not recorded) | 9b42f98 with 646130d, r24 |
+| Tile sign-off after the lane-group ECO | SIGNOFF PASS | SIGNOFF PASS, setup +9.38 ps, hold +6.08 ps (five leaf buffers moved, then 19 cells to RVT); recorded in r25, 26 checks, on a database byte for byte r24's | 9b42f98 with 646130d, r24; a912c07, r25 |
 | Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | tile 6 chains, 2,890 flops, 0 errors (r20); top 115 chains, 56,515 flops, 0 errors, every net with one driver (final netlists; r22 the same) | 07dd063, r20; 9b42f98 with fe28bea, r23 |
 | Tile physical checks (`make check-physical-tile`) | every check | all pass: 443 of 443 lane pins, outline 2.026, 57.56%, 83.35% of M6 tracks free | 2825d9c, r19 |
 | Tile setup at SS after routing and extraction | at least 0 | +9.4 ps (r10: +7.2 ps) | bd6417e with 2825d9c, r19 |
