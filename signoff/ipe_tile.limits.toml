@@ -21,3 +21,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the cell area at 58% utilization, about twice as tall as wide
+[[goal]]
+figure = "die_area_um2"
+min = 5000
+max = 5150

@@ -74,3 +74,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_recompute_cycles"
 max = 40
+
+# outline at RTL freeze: two abutted rows of eight tiles with the west and east strips
+[[goal]]
+figure = "die_area_um2"
+max = 118000
