@@ -47,19 +47,23 @@ accepted. Every figure below is given for 16 and scales with it.
      - Run in ``runs/``
    * - ``ipe_tile`` synthesis
      - 21,168 cells, 2,890 flops
-     - r02
-   * - ``ipe_tile`` placed
-     - 21,109 cells without taps, 58.5% utilization
-     - r02
+     - r02, and the same in r25
    * - ``ipe_tile`` outline
-     - 50.274 by 100.710 um
-     - r02
+     - 50.112 by 101.520 um, core 49.032 by 100.440 um
+     - r09
+   * - ``ipe_tile`` at the floorplan
+     - scan netlist of 2,834.7 um\ :sup:`2`, 57.6% of the core
+     - r09
+   * - ``ipe_tile`` routed
+     - 3,309.75 um\ :sup:`2` of cells, 67.2% of the core, 4,054 of
+       them hold buffers
+     - r25
    * - ``ipe_top`` synthesis, without its tiles
-     - 43,794 cells, 5,513 of them buffers
-     - r03
+     - 44,543 cells
+     - r23
    * - ``ipe_top`` die
-     - 469.584 by 223.020 um, 9.18 um channel
-     - r03
+     - 520.56 by 224.64 um, channel 8.64 um drawn and 7.56 um measured
+     - r13 (die), r22 (channel)
 
 The requirements ask for about 382,000 placed cells. A tile places at about
 22,000 cells with its taps and the top at about 45,500, so 16 tiles give
@@ -797,19 +801,34 @@ Tile
 
 The tile is a rectangle twice as tall as wide. The floorplan sizes its core
 from the cell area after the scan swap, before taps and repair buffers, at
-58% utilization and an aspect of 2, with a 0.54 um margin on each side, and
-snaps the result to rows and sites. Run r02 gave an outline of 50.274 by
-100.710 um, and its placed cells without taps fill 58.5% of the core.
+58% utilization and an aspect of 2, with a 0.54 um margin on each side. It
+rounds the die width to a multiple of 0.432 um (8 sites and 9 M5 tracks)
+and the height up to a multiple of 2.16 um (8 rows and 45 M4 tracks), so
+that every copy of the tile has its pins on the top's tracks in either
+orientation. Run r09 gave the outline that the tile has kept since:
+
+- the scan netlist of 2,834.7 um\ :sup:`2` at 58% needs 4,887.4
+  um\ :sup:`2` of core,
+- (w - 1.08)(2w - 1.08) = 4,887.4 gives a die width w of 50.24 um,
+  rounded to 116 x 0.432 = 50.112 um,
+- the core width of 49.032 um then needs 99.68 um of core height, or
+  100.76 um of die, rounded up to 47 x 2.16 = 101.520 um,
+- the core is 49.032 by 100.440 um (4,924.8 um\ :sup:`2`), which the scan
+  netlist fills to 57.6%.
+
+After routing the cells take 3,309.75 um\ :sup:`2`, 67.2% of the core
+(sign-off of run r25). The 475 um\ :sup:`2` added after the floorplan are
+the clock tree, the repair buffers and 4,054 hold buffers of 295.5
+um\ :sup:`2`, which Tile ports below places and explains.
 
 Lane data cross the tile from west to east, with the spread file and the
 candidate generators between the lanes. Every lane bit has its west pin and
 its east pin at the same offset on M4, so that abutted tiles connect without
 routing in either orientation. Each edge carries 443 lane pins (160 forward,
 160 reverse and 123 update), 886 on the two edges together. M4 runs
-horizontally at a 0.048 um pitch, so the 100.7 um edge offers about 2,090
-tracks.
-A pin on every fourth track leaves three routing tracks between pins and
-places all 443 in 85 um of the edge. Clock, reset, tile number, sweep
+horizontally at a 0.048 um pitch, so the 101.52 um edge offers 2,115
+tracks. A pin on every fourth track leaves three routing tracks between
+pins and places all 443 in 85 um of the edge. Clock, reset, tile number, sweep
 control and scan pins (23 in all) are on the south edge on M5.
 
 The tile routes on M1 to M6. Its M6 signal wires stay out of the northern
@@ -846,19 +865,61 @@ um between them.
 - Market data enters on the west edge, the implied book leaves on the east
   edge, and the register port is on the north edge.
 
-Run r03 gave a die of 469.584 by 223.020 um. Its width is 48.384 um on the
-west for the SRAMs (16.7 um wide, 84 um and 42 um tall) and the top logic,
-the eight 50.274 um tiles (402.192 um), and 19.008 um on the east for the
-U-turn and the output stage. Its height is the two rows of tiles, the
-channel and a 6.48 um strip at each of the south and north edges. The
-channel is 9.18 um once the rows are aligned to the placement grid, within
-the 10 um limit.
+The top's floorplan stage sizes the die from the tile outline and its own
+strip widths. Run r13 first built the die of 520.56 by 224.64 um, which
+the outline of r09 and the strips of that run still give.
+
+.. list-table:: Top die
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Part
+     - Size
+     - Contents
+   * - West strip
+     - 59.184 um wide
+     - the three SRAMs (16.72 um wide, 84 um and 42 um tall) and the top
+       logic
+   * - Eight tiles
+     - 8 x 50.112 = 400.896 um
+     - row 0 from x = 59.184 um
+   * - East strip
+     - 60.48 um wide
+     - the U-turn corridor and the output stage
+   * - Die width
+     - 520.56 um
+     - 9,640 sites of 0.054 um
+   * - South and north strips
+     - 6.48 um each, as drawn
+     - clock, reset, sweep controls and ties
+   * - Two rows of tiles
+     - 2 x 101.52 = 203.04 um
+     -
+   * - Channel
+     - 8.64 um, as drawn
+     -
+   * - Die height
+     - 224.64 um
+     - 832 rows of 0.27 um
+
+The east strip begins where row 0 ends, at x = 460.08 um. The output
+stage's region starts 1.08 um of halo and 12.96 um of U-turn further east,
+at x = 474.12 um, and is 46.44 um wide. A placement blockage of 12.528 um
+between the two, from x = 461.376 um, keeps the U-turn free of cells.
+
+Row 0 stands at (59.184, 6.48) um. Row 1 is placed at the nearest origin
+where its pins fall on the top's M4 and M5 tracks and its cells on the
+sites, which is (58.968, 115.56) um, 0.216 um west of row 0 and 1.08 um
+lower than drawn. The channel is therefore 7.56 um (``make
+check-physical-top``, run r22), within the 10 um limit, and the north strip
+is 7.56 um as well.
 
 The top routes on M1 to M7 and uses M8 and M9 only for power. The chip feeds
 the engine from its bump array, one VDD and one VSS bump in each 50 by 50 um
 cell, each a 16 um square pad. The power sources for the top's IR analysis
 are the points where the M9 straps pass under each pad, never whole straps.
-The M8 and M9 mesh covers the whole die, SRAMs included.
+The M8 and M9 mesh covers the whole die, SRAMs included. Power below gives
+the bumps that land on the die and the drop they leave.
 
 Budgets
 =======
@@ -929,7 +990,8 @@ The terms are:
 The tile's budgets allow 15 ps for ``d_ocv``, which is 5% of 300 ps of
 unshared clock path at FF on the two sides together. The flat hold run
 checks the real latencies on every hop, the U-turn and the chain ends
-included.
+included. In r23 it gives +92.1 ps on the hops, +138.7 ps at the U-turn and
++33.5 ps at the chain ends, at FF.
 
 Tile ports
 ----------
@@ -970,6 +1032,50 @@ makes the launching side's ``t_cq + t_mux`` non-negative. The input minimum
 takes away the terms that the launching side cannot see, 0 - 20 - 10 - 15 =
 -45 ps. The capturing tile's own hold check then adds the 8 ps and the
 flop's hold, so ``t_in`` must be at least 53 ps plus the hold time.
+
+That minimum delay leaves out the launching neighbour's own ``t_cq +
+t_mux``, which the output minimum only holds at or above 0 ps. The tile's
+hold repair therefore builds the whole 53 ps and the hold time into
+``t_in`` with hold buffers, although in the engine every hop also has the
+neighbour's clock-to-output and lane multiplexer, and flat hold on the hops
+is +92.1 ps at FF (run r23). The hold buffers are the repair's ``hold``
+instances (BUFx2 in RVT, 0.0729 um\ :sup:`2` each). On the routed tile of
+run r25 each chain of them was followed back to its source and on to its
+endpoints:
+
+.. list-table:: Hold buffers in the routed tile (run r25)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Where they sit
+     - Buffers
+   * - Lane-input paths from ``fwd_in``
+     - 770
+   * - Lane-input paths from ``rev_in``
+     - 745
+   * - Lane-input paths from ``upd_in``
+     - 581
+   * - Shift paths, from a flop's output to the next flop's scan input
+     - 1,931
+   * - Paths from ``scan_in``, ``scan_en``, ``rst_n``, ``ctl_start``,
+       ``ctl_sweeps`` and ``tile_id``
+     - 27
+   * - All (r05: 4,161)
+     - 4,054
+
+Of the lane-input buffers, 1,653 sit between the input pin and the AND
+gate of the lane register's synchronous reset, and 443, one per lane bit,
+between that gate and the register. The shift-path buffers meet hold on
+the direct scan connections between flops, where the repair keeps 5 ps
+more margin, and do not depend on the lane budgets. The lane-input buffers
+are 2,096 per tile, 152.8 um\ :sup:`2` or 4.6% of the tile's cell area,
+and 33,536 in the engine.
+
+The fix is to count the neighbour's earliest output arrival, from the
+tile's min view at FF, in the lane inputs' minimum delay, which removes
+most of them. It rebuilds both levels and gains area and power only, so
+the plan leaves it until after release 1.0, and release 1.0 keeps the
+buffers.
 
 The control inputs come from top registers across up to about 400 um of the
 south or north strip. The top gets 500 ps to reach the farthest tile, and
