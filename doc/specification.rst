@@ -1129,6 +1129,85 @@ r23); in the tile, the leaf buffers at the two ends of the lane skew group
 go to SLVT or RVT (five in run r24), and the hold ECO moves flops on short
 paths to RVT.
 
+.. list-table:: Static IR drop (run r23, sign-off's ir at each level and
+   their sum from ``make check-physical``)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - ``ipe_tile``
+     - 0.319%
+     - 0.297%
+     - 1%
+   * - ``ipe_top``
+     - 0.700%
+     - 1.847%
+     - 2%
+   * - Sum
+     - 1.019%
+     - 2.144%
+     - 3%
+
+The top's VSS drop is 2.6 times its VDD drop, although both rails carry the
+same current, because fewer VSS bumps land on the die and they stand
+farther in from its edges. The chip's array has one VDD and one VSS bump in
+each 50 by 50 um cell, the VDD pad centred at (12.5, 12.5) um of the cell
+and the VSS pad at (37.5, 37.5) um. The top's bump stage
+(``flow/scripts/top_bumps.tcl``) takes the die origin on a cell corner and
+counts a bump whose 16 um pad reaches over the die:
+
+- VDD pads stand at x = 12.5 + 50i um. A pad's west edge, x - 8, lies
+  west of the die's east edge at 520.56 um for i = 0 to 10, which gives 11
+  columns. The rows at y = 12.5 + 50j reach j = 4 (212.5 - 8 = 204.5 is
+  below 224.64), which gives 5 rows and 55 bumps.
+- VSS pads stand at x = 37.5 + 50i for i = 0 to 9 (the next, 537.5 - 8 =
+  529.5, is past the edge), 10 columns, and at y = 37.5 + 50j for j = 0 to
+  3 (237.5 - 8 = 229.5 is past 224.64), 4 rows and 40 bumps.
+
+Each bump feeds the two M9 straps of its rail that pass 5 um either side
+of its centre, at three points on each, so the top's sign-off reads 330
+VDD and 240 VSS feed points (``flow/ipe_top/power_sources.toml``).
+
+.. list-table:: Outermost bump centres, distance in from each die edge (um)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Rail
+     - West
+     - East
+     - South
+     - North
+   * - VDD
+     - 12.5
+     - 520.56 - 512.5 = 8.06
+     - 12.5
+     - 224.64 - 212.5 = 12.14
+   * - VSS
+     - 37.5
+     - 520.56 - 487.5 = 33.06
+     - 37.5
+     - 224.64 - 187.5 = 37.14
+
+A band 33 to 38 um wide along every edge, with the SRAMs in it on the
+west and most of the output stage on the east, is fed by VSS bumps on one
+side only, and each VSS bump serves 116,939 / 40 = 2,923 um\ :sup:`2` of
+die against 2,126 um\ :sup:`2` for a VDD bump.
+
+The figures hold for that alignment only. The die is 20.56 um wider and
+24.64 um taller than a whole number of cells, so for either rail the
+outermost centres stand in from two opposite edges by 20.56 or 70.56 um
+together across the die, and by 24.64 or 74.64 um up it. The two rails'
+bumps are 25 um apart in each direction, so at most one rail can have the
+shorter sum in each direction. The alignment above gives VDD both shorter
+sums and VSS both longer ones. An engine placed 25 um east and north of it
+swaps the two patterns, and VDD can then be expected to drop about what
+VSS drops now. Other offsets move bumps on or off the die and change both
+rails. No other alignment was analysed. The integration notes (Power) give
+what the chip must do when it places the engine differently.
+
 Estimates
 ---------
 
