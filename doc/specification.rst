@@ -929,40 +929,60 @@ Clock
 
 .. list-table:: Clock budgets
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 30 36
 
    * - Budget
      - Value
      - Measured
    * - Tile insertion delay, clock pin to flop
      - at most 350 ps, planned 250 ps
-     - about 209 ps (r05)
+     - 198.0 to 232.9 ps at SS, 117.9 to 143.1 ps at FF (r25, the tile
+       alone, routed and extracted)
    * - Top root to a tile clock pin
-     - at most 245 ps
-     - top clock tree stage, not yet run
+     - at most 595 ps less the tile's latest insertion less 30 ps, which
+       is 332.1 ps at SS and 421.9 ps at FF
+     - 232.4 to 255.4 ps at SS (r23)
    * - Top root to any flop, through a tile
      - at most 595 ps
-     - top clock tree stage, not yet run
+     - 510.5 ps at SS, 330.1 ps at FF (r23)
    * - Skew inside a tile
      - 80 ps
-     - about 23 ps (r05)
+     - 34.9 ps at SS, 25.2 ps at FF (r25)
    * - Skew across the top
      - 100 ps
-     - top clock tree stage, not yet run
+     - 91.8 ps at SS, 64.6 ps at FF (r23)
    * - Clock-pin arrival of chain neighbours, tiles 7 and 8 included
      - within 20 ps
-     - top clock tree stage, not yet run
+     - 13.5 ps at SS, 14.5 ps at FF (r23)
    * - Lane skew group (lane registers and every register feeding a lane
        multiplexer)
      - within 10 ps
-     - about 10 ps (r05)
+     - 10.4 ps at SS, 7.5 ps at FF (r23). With r24's tile in r23's top,
+       8.6 ps at SS and 6.4 ps at FF
 
-The top's 245 ps and the tile's 350 ps add to the 595 ps limit.
+The figures of r23 come from flat timing of the routed engine, which times
+every register of ``clk`` in both levels with the extracted parasitics.
+The tile's figures come from its own extraction after the hold ECO.
+
+The 245 ps from the top root to a tile clock pin in the first plan was a
+split of the 595 ps, taken with the tile's 350 ps limit. The requirements
+bind three figures instead: the top root to every flop, tile registers
+included, the tile's own insertion delay, and the skew across the top.
+Flat timing measures all three over every register. A tile's clock pin is
+therefore budgeted at 595 ps less the tile's measured latest insertion at
+that corner, less a margin of 30 ps, and chain neighbours stay within 20
+ps. With r25's tile that is 595 - 232.9 - 30 = 332.1 ps at SS and 595 -
+143.1 - 30 = 421.9 ps at FF. The budget follows the tile, so a tile rebuilt
+with a later latest insertion lowers it. In r23 every tile pin is at least
+76.7 ps inside it, and the skew across the top, 8.2 ps inside its limit, is
+the figure that binds the tree.
 
 The tile's clock tree builder has no skew groups, so the lane group's 10 ps
-is measured after the tree is built and not enforced by it. Run r05 left
-the group at its limit, and the flat hold run checks every hop with the real
-latencies.
+is measured after the tree is built and not enforced by it. The tile's hold
+ECO stage narrows the group after routing: it moves the leaf buffers of the
+latest group registers to SLVT and those of the earliest to RVT until the
+group spreads at most 9 ps at SS (run r24, 10.4 to 8.6 ps with five
+leaves). The flat hold run checks every hop with the real latencies.
 
 Lane hop hold
 -------------
