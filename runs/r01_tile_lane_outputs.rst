@@ -61,6 +61,9 @@ register.
      - 10.2%
      - 11.3%
 
+The r02 tile's outline is 50.274 by 100.710 um, and 37.0% of its M6 tracks
+are free over the tile.
+
 After r02 the worst path is ``u_control.forward_record_select[5]`` to
 ``fwd_out[107]`` at +33.6 ps: flop 55 ps, buffer 51 ps, OA222 100 ps,
 inverter 36 ps, port buffer 44 ps.

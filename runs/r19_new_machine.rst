@@ -101,6 +101,10 @@ lane timing under a top that was already being routed. The margin stays
 at 1 ps for this run. The flat hold inside the tiles was
 not measured on r19, since the top was not routed.
 
+Routed and extracted, the tile's clock reaches its 2,890 registers 197.0 to
+232.9 ps after the clock pin at SS, with a mean of 209.3 ps (r10's sign-off:
+209.5 ps) and a spread of 35.9 ps (r10: 27.0 ps).
+
 Top
 ---
 
@@ -286,7 +290,8 @@ Project checks
      - 10.4 ps
    * - ``make check-physical``
      - all pass but the IR sum (no whole-run report)
-     - all pass; IR sum VDD 1.019%, VSS 2.144%; top SLVT 16.78%
+     - all pass; IR sum VDD 1.019%, VSS 2.144% (top 0.700% and
+       1.847%); top SLVT 16.78%
    * - Tile models against flat, beyond 10 ps
      - 244 (SS), 54 (FF), worst +32.65 ps
      - 242 (SS), 52 (FF), worst +31.82 ps at g_tile[7].u_tile/upd_out[99]

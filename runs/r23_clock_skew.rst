@@ -159,7 +159,9 @@ netlist and parasitics:
    FLAT TIMING FAIL: 1 misses
 
 The skew across the top now passes at both corners. The lane skew group
-is the only flat miss left; it lies inside the tile (see r24).
+is the only flat miss left; it lies inside the tile (see r24). Setup in
+shift mode at SS is +829.8 ps. Nine of the 16 tiles' clock pins are within
+the clock plan's 245 ps at SS.
 
 The model comparison is r22's: 50 of 27,778 tile port checks beyond 10 ps
 at SS and 46 at FF, worst +31.44 ps setup and -24.26 ps hold at
