@@ -116,10 +116,9 @@ Outline and placement
 Place the origin at a multiple of 0.048 um in x and in y from the origin
 of the chip's M4 and M5 tracks, so that every pin lies on a chip track.
 Use R0, in which the views, the pin grid and the IR analysis were all
-made. Mirrored about either axis, the engine's pins fall 0.024 um off the
-0.048 um grid, so a mirrored or rotated engine needs its origin moved by
-0.024 um to bring them back, and it changes the bump alignment as well
-(see Power).
+made. In a mirrored or rotated engine the pins whose positions flip fall
+0.024 um off the 0.048 um grid, so its origin must move by 0.024 um to
+bring them back, and the bump alignment changes as well (see Power).
 
 Route no chip signal over the engine. The abstract obstructs M1 to M7 over
 the whole die, and M8 and M9 hold the supply straps.
@@ -255,9 +254,9 @@ the top and 1% for the tile, because the two levels' drops add.
      - 2.144%
      - 3%
 
-The analysis takes ideal supplies at the 330 VDD and 240 VSS feed points
-under the pads, so the drop in the bumps, the package and the chip above
-M9 is not part of these figures. The engine's power in its sign-off is
+The top's analysis takes ideal supplies at the 330 VDD and 240 VSS feed
+points under the pads, so the drop in the bumps, the package and the chip
+above M9 is not part of these figures. The engine's power in its sign-off is
 167.4 mW (run r23), with each tile counted at its own sign-off figure of
 about 8.0 mW and the SRAMs at 6 mW and 4 mW.
 
