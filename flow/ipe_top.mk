@@ -73,7 +73,8 @@ TOP_MIN_VIEWS = $(if $(filter $(TOP_EARLY_VIEWS),$(TOP_VIEWS)),,\
 
 # Tile views from the tile's placed database, with its chains stitched
 # Each timing view is written in a session of its own with only its corner loaded.
-$(eval $(call top_stamp,views,$(TOP_TILE_DB) constraints/ipe_tile/func.sdc flow/scripts/top_setup.tcl flow/scripts/tile_views.tcl))
+$(eval $(call top_stamp,views,$(TOP_TILE_DB) constraints/ipe_tile/func.sdc flow/scripts/top_setup.tcl flow/scripts/tile_views.tcl \
+	flow/scripts/model_sdc.tcl))
 define top_view_lib
 $(TOP_EARLY_VIEWS)/ipe_tile_$(1).lib: $(TOP_BUILD)/stamps/views
 	@mkdir -p $(TOP_BUILD)/logs

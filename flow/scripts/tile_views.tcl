@@ -21,28 +21,8 @@ foreach vt $vt_tags {
 }
 
 # Read the functional constraints without a driving cell on the clock port
-# write_timing_model counts that cell into every arc (about 25 ps), which would hide hold at the top.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell { args } {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set ports {}
-  foreach port [sta::get_ports_error ports [lindex $args end]] {
-    if { [get_full_name $port] ni $clock_ports } {
-      lappend ports $port
-    }
-  }
-  if { [llength $ports] } {
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-  }
-}
-source $tile_sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+source [file dirname [info script]]/model_sdc.tcl
+read_model_sdc $tile_sdc
 
 # Leave the derates to the top, which applies them to the view's arcs once
 unset_timing_derate
