@@ -14,6 +14,7 @@ include tests/unit.mk
 include flow/scan_flush.mk
 include flow/flat_timing.mk
 include flow/physical_checks.mk
+include flow/handoff.mk
 
 help:
 	@echo "make ipe_tile-place, ipe_tile-check, ipe_top-place, ipe_top-check   flow stages and floorplan checks"
