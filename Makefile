@@ -24,6 +24,7 @@ help:
 	@echo "make model-test  reference model against the hand-worked cases"
 	@echo "make bench       signoff's design and bench checks on both levels"
 	@echo "make mutants     mutants and bench on the top's RTL"
+	@echo "make handoff RUN=rNN  both levels' views, the checks' reports and their manifest in build/handoff"
 
 # Reference model
 model-test:
