@@ -301,6 +301,38 @@ proc worst_pin_slack { pins delay } {
   return $worst
 }
 
+# Follow loads or drivers through the top's buffers
+# The U-turn between the two rows has a buffer beside each tile pin, so a pin there faces a top buffer, and the
+# tile on the other side is found past it.
+proc through_buffers { pins load { depth 0 } } {
+  set result {}
+  foreach pin $pins {
+    set instance [$pin instance]
+    if { [$pin is_top_level_port] || $depth > 3 || [string match g_tile* [get_full_name $instance]]
+         || ![string match BUF* [get_property $instance ref_name]] } {
+      lappend result $pin
+      continue
+    }
+    set across [get_pins -of_objects $instance -filter [expr { $load ? "direction == output" : "direction == input" }]]
+    set next {}
+    set iterator [[lindex $across 0] connected_pin_iterator]
+    while { [$iterator has_next] } {
+      set other [$iterator next]
+      if { [$other is_hierarchical] || [get_full_name $other] == [get_full_name [lindex $across 0]] } {
+        continue
+      }
+      set direction [get_property $other direction]
+      set is_load [expr { [$other is_top_level_port] ? $direction == "output" : $direction == "input" }]
+      if { $is_load == $load } {
+        lappend next $other
+      }
+    }
+    $iterator finish
+    lappend result {*}[through_buffers $next $load [expr { $depth + 1 }]]
+  }
+  return $result
+}
+
 # Name the neighbour or the top on the other side of a pin
 proc pin_side { pins } {
   foreach pin $pins {
@@ -330,11 +362,11 @@ for { set t 0 } { $t < $tiles } { incr t } {
     lassign [far_loads $pin $prefix] loads drivers
     set lane [lindex [split $port {[}] 0]
     if { [get_property $pin direction] == "input" } {
-      set from [pin_side $drivers]
+      set from [pin_side [through_buffers $drivers 0]]
       set to "tile$t"
     } else {
       set from "tile$t"
-      set to [pin_side $loads]
+      set to [pin_side [through_buffers $loads 1]]
     }
     set setup [worst_pin_slack $loads max]
     set hold [worst_pin_slack $loads min]
@@ -452,6 +484,7 @@ if { $mode != "func" } {
 
   # Measure every register clocked by clk
   set arrivals {}
+  set tile_latest {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set cell [get_property [$pin instance] ref_name]
     if { [string match ICG* $cell] || [string match fakeram* $cell] } {
@@ -460,6 +493,10 @@ if { $mode != "func" } {
     set arrival [clock_arrival $pin]
     if { $arrival != "" } {
       lappend arrivals $arrival
+      if { [regexp {^(g_tile\[\d+\]\.u_tile)/} [get_full_name $pin] -> instance]
+           && (![dict exists $tile_latest $instance] || $arrival > [dict get $tile_latest $instance]) } {
+        dict set tile_latest $instance $arrival
+      }
     }
   }
   if { [llength $arrivals] == 0 } {
@@ -515,6 +552,36 @@ if { $mode != "func" } {
     figure flat_clock_neighbours_${corner} [format %.1f $neighbour_worst]
     if { $neighbour_worst > 20 } {
       miss [format "chain neighbours' clock pins are %.1f ps apart at %s, over 20 ps" $neighbour_worst $corner_tag]
+    }
+  }
+
+  # Hold the tiles' clock pins to what the tiles' own insertion delay leaves of 595 ps
+  # The budget at a corner is 595 ps less the latest insertion delay of any tile there, less 30 ps of margin.
+  set insertion ""
+  set latest_pin ""
+  foreach instance $tile_instances pin_arrival $pin_arrivals {
+    if { $pin_arrival == "" || ![dict exists $tile_latest $instance] } {
+      continue
+    }
+    set value [expr { [dict get $tile_latest $instance] - $pin_arrival }]
+    if { $insertion == "" || $value > $insertion } {
+      set insertion $value
+    }
+    if { $latest_pin == "" || $pin_arrival > $latest_pin } {
+      set latest_pin $pin_arrival
+    }
+  }
+  if { $insertion == "" } {
+    miss "no tile register behind a timed tile clock pin"
+  } else {
+    set pin_budget [expr { 595 - $insertion - 30 }]
+    note [format "  tile insertion up to %.1f ps, so the tile clock pins' budget is %.1f ps" $insertion $pin_budget]
+    figure flat_tile_insertion_${corner} [format %.1f $insertion]
+    figure flat_tile_clock_pins_${corner} [format %.1f $latest_pin]
+    figure flat_tile_clock_pin_budget_${corner} [format %.1f $pin_budget]
+    if { $latest_pin > $pin_budget } {
+      miss [format "a tile clock pin is reached at %.1f ps at %s, over its budget of %.1f ps" $latest_pin \
+        $corner_tag $pin_budget]
     }
   }
 

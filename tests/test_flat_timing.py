@@ -131,7 +131,8 @@ def test_clean_chain_passes(clean_run):
     assert "FLAT TIMING PASS" in output
     figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", output, re.MULTILINE))
     for name in ("flat_hold_ff_lane_hops", "flat_hold_ff_uturn", "flat_hold_ff_chain_ends",
-                 "flat_clock_neighbours_ff", "flat_lane_group_spread_ff"):
+                 "flat_clock_neighbours_ff", "flat_lane_group_spread_ff", "flat_tile_clock_pins_ff",
+                 "flat_tile_clock_pin_budget_ff"):
         assert name in figures, f"{name} missing from the figures"
     rows = [line.split("\t") for line in (out / "tile_pins.tsv").read_text().splitlines()]
     assert len(rows) == 1 + 4 * 3
@@ -162,6 +163,52 @@ def test_port_coupling_is_kept(clean_run, tmp_path):
     clean, heavy = setup(out), setup(tmp_path)
     assert clean.keys() == heavy.keys() and clean
     assert all(heavy[pin] < clean[pin] - 1 for pin in clean), (clean, heavy)
+
+
+def test_buffered_uturn_is_a_uturn(tmp_path):
+    # Put a top buffer beside both tiles of the U-turn, as the top's placement stage does
+    netlist = spoil((CASE / "top_clean.v").read_text(), "  wire lane_1_2;\n",
+                    "  wire lane_1_2;\n  wire uturn_launch_0;\n  wire uturn_capture_0;\n")
+    netlist = spoil(netlist, ".fwd_in(lane_0_1), .fwd_out(lane_1_2));",
+                    ".fwd_in(lane_0_1), .fwd_out(uturn_launch_0));\n"
+                    "  BUFx4_ASAP7_75t_L uturn_launch_0 (.A(uturn_launch_0), .Y(lane_1_2));\n"
+                    "  BUFx2_ASAP7_75t_L uturn_capture_0 (.A(lane_1_2), .Y(uturn_capture_0));")
+    netlist = spoil(netlist, ".fwd_in(lane_1_2), .fwd_out(lane_2_3));", ".fwd_in(uturn_capture_0), .fwd_out(lane_2_3));")
+    spef = (CASE / "top_clean.spef").read_text()
+    start = spef.index("*D_NET lane_1_2")
+    nets = []
+    for name, driver, load, cap in (("uturn_launch_0", "g_tile\\[1\\].u_tile:fwd_out[0]", "uturn_launch_0:A", 0.3),
+                                    ("lane_1_2", "uturn_launch_0:Y", "uturn_capture_0:A", 4.0),
+                                    ("uturn_capture_0", "uturn_capture_0:Y", "g_tile\\[2\\].u_tile:fwd_in[0]", 0.3)):
+        nets.append(f"*D_NET {name} {cap:.2f}\n*CONN\n*I {driver} O\n*I {load} I\n*CAP\n1 {driver} {cap / 2:.2f}\n"
+                    f"2 {load} {cap / 2:.2f}\n*RES\n1 {driver} {load} {cap / 8:.3f}\n*END\n\n")
+    spef = spef[:start] + "".join(nets) + spef[spef.index("*D_NET lane_2_3"):]
+    (tmp_path / "top_uturn.v").write_text(netlist)
+    (tmp_path / "top_uturn.spef").write_text(spef)
+    settings = flat_settings(tmp_path)
+    settings["TOP_NETLIST"] = tmp_path / "top_uturn.v"
+    settings["TOP_SPEF"] = tmp_path / "top_uturn.spef"
+    code, output = run_sta(FLAT, settings, tmp_path / "flat.log")
+    assert code == 0, output
+    assert "flat_hold_ff_uturn" in dict(re.findall(r"^FIGURE (\S+) (\S+)$", output, re.MULTILINE)), output
+    rows = {row[0]: row for row in (line.split("\t") for line in (tmp_path / "tile_pins.tsv").read_text().splitlines())}
+    assert rows["g_tile[1].u_tile/fwd_out[0]"][2] == "tile2", rows
+    assert rows["g_tile[2].u_tile/fwd_in[0]"][1] == "tile1", rows
+
+
+def test_late_tile_clock_pin_fails(tmp_path):
+    # Make the top's clock net slow enough that the tiles' pins pass their budget
+    top = tmp_path / "top_late_clock.spef"
+    text = (CASE / "top_clean.spef").read_text()
+    clock = text[text.index("*D_NET clk "):text.index("*END", text.index("*D_NET clk "))]
+    slow = re.sub(r"^(\d+ \S+ \S+) ([0-9.]+)$", lambda match: f"{match.group(1)} {float(match.group(2)) * 100000:.3f}",
+                  clock[clock.index("*RES"):], flags=re.MULTILINE)
+    top.write_text(text.replace(clock, clock[:clock.index("*RES")] + slow))
+    settings = flat_settings(tmp_path)
+    settings["TOP_SPEF"] = top
+    code, output = run_sta(FLAT, settings, tmp_path / "flat.log")
+    assert code == 1, output
+    assert re.search(r"^MISS a tile clock pin is reached at [0-9.]+ ps at FF, over its budget", output, re.MULTILINE), output
 
 
 def test_planted_hold_miss_fails(tmp_path):
