@@ -12,7 +12,7 @@ north edge on ``reg_clk`` at 200 MHz. The clock, the resets, the test
 controls and 115 scan chains are on the south edge.
 
 The engine is not signed off. The tile passes its whole sign-off (run
-r25), and the top's latest whole sign-off (run r23) leaves one check open,
+r25), and the top's latest whole sign-off (run r25) leaves one check open,
 as Open items below explains. Every figure in this guide names the run
 that measured it, and ``runs/runs.csv`` lists the runs.
 
@@ -524,7 +524,7 @@ Open items
 ==========
 
 The project lists every miss in ``signoff/pending`` with its figure and
-cause. At run r23 the rows are these:
+cause. At run r25 the rows are these:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -540,21 +540,13 @@ cause. At run r23 the rows are these:
      - ``make check-physical-top`` finds every hop abutting pin to pin on
        one net, and ``scripts/abutted_nets.tcl`` proves each wireless net
        a hop and gives flat timing a parasitic section for it.
-   * - ``lane_skew_group``, ``flat_timing``
-     - The lane skew group spreads 10.4 ps at SS against 10 ps in r23. The
-       tile's ECO of r24 takes it to 8.6 ps, and a flat probe of that tile
-       in r23's top passes every flat figure.
-     - a build of both levels on that tile, run r25
    * - ``model_vs_flat``
      - 50 of 27,778 tile port checks at SS and 46 at FF differ from flat
        timing by more than 10 ps, all at the U-turn pins of tiles 7 and 8,
-       worst +31.44 ps at ``g_tile[7].u_tile/upd_out[26]``.
+       worst +31.44 ps at ``g_tile[7].u_tile/upd_out[26]``. The long
+       U-turn nets reach tile 8 with edges of 240 to 320 ps, which a pin
+       view with a lumped load cannot follow.
      - flat timing of the engine, which passes on those paths
-   * - ``tile_clock_pins``
-     - The tiles' clock pins reach 232.4 to 255.4 ps at SS, against the
-       first plan's 245 ps. The specification now budgets them at 332.1 ps
-       at SS.
-     - flat timing of the engine's latency and skew
 
 The lane inputs of every tile also carry about 2,100 hold buffers that
 flat timing shows the engine does not need. Their removal rebuilds both

@@ -939,28 +939,27 @@ Clock
      - 198.0 to 232.9 ps at SS, 117.9 to 143.1 ps at FF (r25, the tile
        alone, routed and extracted)
    * - Top root to a tile clock pin
-     - at most 595 ps less the tile's latest insertion less 30 ps, which
-       is 332.1 ps at SS and 421.9 ps at FF
-     - 232.4 to 255.4 ps at SS (r23)
+     - at most 595 ps less the latest tile insertion less 30 ps, which
+       is 339.5 ps at SS and 425.3 ps at FF in r25
+     - up to 255.4 ps at SS and 190.5 ps at FF (r25)
    * - Top root to any flop, through a tile
      - at most 595 ps
-     - 510.5 ps at SS, 330.1 ps at FF (r23)
+     - 510.5 ps at SS, 330.1 ps at FF (r25)
    * - Skew inside a tile
      - 80 ps
      - 34.9 ps at SS, 25.2 ps at FF (r25)
    * - Skew across the top
      - 100 ps
-     - 91.8 ps at SS, 64.6 ps at FF (r23)
+     - 90.8 ps at SS, 64.6 ps at FF (r25)
    * - Clock-pin arrival of chain neighbours, tiles 7 and 8 included
      - within 20 ps
-     - 13.5 ps at SS, 14.5 ps at FF (r23)
+     - 13.5 ps at SS, 14.5 ps at FF (r25)
    * - Lane skew group (lane registers and every register feeding a lane
        multiplexer)
      - within 10 ps
-     - 10.4 ps at SS, 7.5 ps at FF (r23). With r24's tile in r23's top,
-       8.6 ps at SS and 6.4 ps at FF
+     - 8.6 ps at SS, 6.4 ps at FF (r25)
 
-The figures of r23 come from flat timing of the routed engine, which times
+The figures of r25 come from flat timing of the routed engine, which times
 every register of ``clk`` in both levels with the extracted parasitics.
 The tile's figures come from its own extraction after the hold ECO.
 
@@ -969,13 +968,17 @@ split of the 595 ps, taken with the tile's 350 ps limit. The requirements
 bind three figures instead: the top root to every flop, tile registers
 included, the tile's own insertion delay, and the skew across the top.
 Flat timing measures all three over every register. A tile's clock pin is
-therefore budgeted at 595 ps less the tile's measured latest insertion at
-that corner, less a margin of 30 ps, and chain neighbours stay within 20
-ps. With r25's tile that is 595 - 232.9 - 30 = 332.1 ps at SS and 595 -
-143.1 - 30 = 421.9 ps at FF. The budget follows the tile, so a tile rebuilt
-with a later latest insertion lowers it. In r23 every tile pin is at least
-76.7 ps inside it, and the skew across the top, 8.2 ps inside its limit, is
-the figure that binds the tree.
+therefore budgeted at 595 ps less the latest insertion at that corner, less
+a margin of 30 ps, and chain neighbours stay within 20 ps. Flat timing takes
+the insertion as the latest register arrival inside any tile less that
+tile's pin arrival, which is 225.5 ps at SS and 139.7 ps at FF in r25. The
+budget is then 595 - 225.5 - 30 = 339.5 ps at SS and 595 - 139.7 - 30 =
+425.3 ps at FF. The tile alone, timed from an ideal clock edge at its pin,
+gives 232.9 ps and 143.1 ps, which would set the budget 7 ps and 4 ps lower.
+The budget follows the tile, so a tile rebuilt with a later latest
+insertion lowers it. In r25 every tile pin is at least 84 ps inside it, and
+the skew across the top, 9.2 ps inside its limit, is the figure that binds
+the tree.
 
 The tile's clock tree builder has no skew groups, so the lane group's 10 ps
 is measured after the tree is built and not enforced by it. The tile's hold

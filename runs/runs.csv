@@ -33,4 +33,4 @@ r22,2026-12-24,3cd56a5 (flow files of 16f25a8; signoff run --record on r22's bui
 r23,2026-12-24,9b42f98 (make ipe_top-gds on a copy of r22's build; clock ECO onward) with fe28bea for the scan flush,ipe_top,clock ECO with skew pass (21 clock cells to SLVT) and whole sign-off recorded (OPEN: parasitics tool only),+0.0211,0.000,+0.0064 FF,0,0,7682,,r23_clock_skew.rst
 r24,2026-12-24,9b42f98 with 646130d's flow files (make ipe_tile-gds on a copy of r22's tile build; hold ECO onward),ipe_tile,signoff PASS (lane group 8.6 ps at SS after five leaf swaps; not recorded; top not rebuilt),+0.0094,0.000,+0.0061 FF,0,0,3310,,r24_tile_lane_group.rst
 r25,2026-12-24,a912c07 (make ipe_top-gds on a copy of r23's build; tile hold ECO onward),ipe_tile,signoff PASS recorded (lane group 8.6 ps at SS; database as r24's),+0.0094,0.000,+0.0061 FF,0,0,3310,,r25_lane_tile_rebuild.rst
-r25,2026-12-24,a912c07 (make ipe_top-gds on a copy of r23's build; synthesis and scan redone with the same scan database; tree stage onward),ipe_top,global route (repair in two passes; r22's figures); detailed route running at the landing (27 violations after the seventh iteration),+0.0100,0.000,+0.0100 FF,0,,,,r25_lane_tile_rebuild.rst
+r25,2026-12-24,a912c07 (make ipe_top-gds on a copy of r23's build; tree stage onward; routed database r23's byte for byte) with the sign-off recorded at 2711187,ipe_top,whole sign-off recorded (OPEN: parasitics tool only); flat timing passes at SS and FF; model against flat fails at the U-turn (31.44 ps),+0.0211,0.000,+0.0064 FF,0,0,7682,,r25_lane_tile_rebuild.rst

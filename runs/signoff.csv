@@ -21,7 +21,7 @@ ipe_top,exceptions,25
 ipe_top,hold_slack_ns,0.006355
 ipe_top,max_delays_ns,1
 ipe_top,period_ns,1
-ipe_top,power_mw,167.378
+ipe_top,power_mw,167.428
 ipe_top,setup_slack_ns,0.021124
 ipe_top,synth_cells,44543
 ipe_top,timed_endpoints,56177

@@ -10,7 +10,7 @@ relaxation tiles (`ipe_tile`), one month in each, abutted in two rows under a
 top (`ipe_top`) that takes in market data, keeps the edge table and the path
 memories in three SRAMs, schedules the sweeps and sends out the implied book.
 
-![Routed top with its 16 tiles, run r22](runs/images/ipe_top_route_r22.png)
+![Routed top with its 16 tiles, run r25](runs/images/ipe_top_route_r25.png)
 
 ## Targets
 
@@ -21,56 +21,59 @@ in `runs/` gives the tool's lines. SS is the slow corner and FF the fast one.
 | Target (specification) | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | a912c07, r25 |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, parasitics open ('tool:') | 9b42f98, r23 |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, parasitics open ('tool:') | 2711187, r25 |
 | Tile setup at SS and hold at FF, routed and extracted | at least 0 | +9.4 ps, +6.1 ps | a912c07, r25 |
-| Top setup at SS and hold at FF, on the tile models | at least 0 | +21.1 ps, +6.4 ps | 9b42f98, r23 |
-| Flat setup at SS (`make flat-timing`) | at least 0 | +18.2 ps in func, +829.8 ps in shift | 9b42f98, r23 |
-| Flat hold at FF | at least 0 | +2.4 ps in func, +6.4 ps in shift | 9b42f98, r23 |
-| Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +92.1, +138.7, +33.5 ps | 9b42f98, r23 |
-| Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 50 of 27,778 checks beyond 10 ps at SS and 46 at FF, all at the U-turn pins, worst +31.44 ps | 9b42f98, r23 |
+| Top setup at SS and hold at FF, on the tile models | at least 0 | +21.1 ps, +6.4 ps | 2711187, r25 |
+| Flat setup at SS (`make flat-timing`) | at least 0 | +18.2 ps in func, +829.8 ps in shift | 2711187, r25 |
+| Flat hold at FF | at least 0 | +2.4 ps in func, +6.4 ps in shift | 2711187, r25 |
+| Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +92.1, +138.7, +33.5 ps | 2711187, r25 |
+| Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 50 of 27,778 checks beyond 10 ps at SS and 46 at FF, all at the U-turn pins, worst +31.44 ps setup at SS and -21.54 ps hold at FF | 2711187, r25 |
 | Tile insertion delay | at most 350 ps | 232.9 ps at SS | a912c07, r25 |
-| Top root to any flop | at most 595 ps | 510.5 ps at SS | 9b42f98, r23 |
-| Top root to a tile clock pin | at most 595 ps less the tile's latest insertion less 30 ps, 332.1 ps at SS | 232.4 to 255.4 ps at SS | 9b42f98, r23 |
+| Top root to any flop | at most 595 ps | 510.5 ps at SS | 2711187, r25 |
+| Top root to a tile clock pin | at most 595 ps less the latest tile insertion in flat timing less 30 ps: 339.5 ps at SS, 425.3 ps at FF | 255.4 ps at SS, 190.5 ps at FF | 2711187 with 8112759's flat script, r25 |
 | Skew inside a tile | at most 80 ps | 34.9 ps at SS | a912c07, r25 |
-| Skew across the top | at most 100 ps | 91.8 ps at SS | 9b42f98, r23 |
-| Clock pins of chain neighbours | within 20 ps | 13.5 ps at SS | 9b42f98, r23 |
-| Lane skew group | within 10 ps | 8.6 ps at SS with the tile's lane-group ECO (10.4 ps in r23's build) | 9b42f98 with 646130d, r24 |
-| Clock-pin slew at TT | at most 60 ps | 57.168 ps | 9b42f98, r23 |
+| Skew across the top | at most 100 ps | 90.8 ps at SS, 64.6 ps at FF | 2711187, r25 |
+| Clock pins of chain neighbours | within 20 ps | 13.5 ps at SS, 14.5 ps at FF | 2711187, r25 |
+| Lane skew group | within 10 ps | 8.6 ps at SS, 6.4 ps at FF, in flat timing of the built engine | 2711187, r25 |
+| Clock-pin slew at TT | at most 60 ps | 57.168 ps | 2711187, r25 |
 | Tile outline | about 2:1 at 58%, 5,000 to 5,150 um2 | 50.112 x 101.520 um (2.026), 5,087.4 um2, scan netlist 57.6% of the core | 9333ed2, r09 |
 | Top die | at most 118,000 um2 | 520.56 x 224.64 um, 116,938.6 um2 | f9fe835, r13 |
-| Channel between the rows | at most 10 um | 7.56 um | 16f25a8, r22 |
-| Lane pins matched west to east, and abutting in the top | every pin, M4 | 443 of 443 pairs, 6,202 of 6,202 hops | 16f25a8, r22 |
-| M6 tracks free over the tile | over one third | 83.35% | 16f25a8, r22 |
-| SLVT share | at most 35% | tile 9.45%, top 16.87% | 9b42f98, r23 |
-| Static IR drop, tile | at most 1% | VDD 0.319%, VSS 0.297% | 9b42f98, r23 |
-| Static IR drop, top | at most 2% | VDD 0.700%, VSS 1.847% | 9b42f98, r23 |
-| Static IR drop, both levels | at most 3% | VDD 1.019%, VSS 2.144% | 9b42f98, r23 |
-| Top DRC and LVS (`signoff run`) | no marker in a rule that stock blocks keep, no open, short or port fault | both pass | 9b42f98, r23 |
-| Top detailed route | no violations | 0 after nine iterations | 16f25a8, r22 |
+| Channel between the rows | at most 10 um | 7.56 um | 2711187, r25 |
+| Lane pins matched west to east, and abutting in the top | every pin, M4 | 443 of 443 pairs, 6,202 of 6,202 hops | 2711187, r25 |
+| M6 tracks free over the tile | over one third | 83.35% | 2711187, r25 |
+| SLVT share | at most 35% | tile 9.46%, top 16.87% | 2711187, r25 |
+| Static IR drop, tile | at most 1% | VDD 0.319%, VSS 0.297% | 2711187, r25 |
+| Static IR drop, top | at most 2% | VDD 0.700%, VSS 1.847% | 2711187, r25 |
+| Static IR drop, both levels | at most 3% | VDD 1.019%, VSS 2.144% | 2711187, r25 |
+| Top DRC and LVS (`signoff run`) | no marker in a rule that stock blocks keep, no open, short or port fault | both pass | 2711187, r25 |
+| Top detailed route | no violations | 0 after ten iterations, 3 h 17 min on 14 threads | a912c07, r25 |
 | Scan chains | at most 600 flops | 482 in the tile, 570 at the top | 4096210, r18 |
-| Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | 0 errors over 6 chains and 2,890 flops in the tile (r20) and 115 chains and 56,515 flops in the top | 9b42f98 with fe28bea, r23 |
-| Two-sweep recompute interval | at most 40 cycles | 40 | 9b42f98, r23 |
+| Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | 0 errors over 6 chains and 2,890 flops in the tile and 115 chains and 56,515 flops in the top | 2711187, r25 |
+| Two-sweep recompute interval | at most 40 cycles | 40 | 2711187, r25 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 85% | ea0065a, r08 |
 | Coverage | 90% of lines and branches | tile 100% and 97.7%, top 98.7% and 98.1% | 68f4994, r07; CI step top_bench |
 | Engine placed cells | about 382,000 | about 398,000, `MONTHS` = 16 | r02, r03 |
 
 ## Status
 
-The engine is not signed off. The tile passes its whole sign-off (run r25).
-The top's latest whole sign-off (run r23) gives SIGNOFF OPEN with 28 checks
-passed. Its one open check, parasitics, stands in `signoff/pending` as a
-'tool:' row, because the check counts the 6,202 lane nets between abutted
-tiles as nets without parasitics, although they have no wire.
-`make check-physical-top` (every hop abutting pin to pin on one net) and
-`scripts/abutted_nets.tcl` (each wireless net proven a hop before flat timing
-reads it) stand in for it. Flat timing of r23 misses only the lane skew group,
-which lies inside the tile. Run r24 narrowed that group to 8.6 ps with the
-tile's lane-group ECO, and run r25 rebuilds both levels on that tile. The tile
-models still differ from flat timing beyond 10 ps at the U-turn pins. Every
-open item stands in `signoff/pending` with its figure and cause. The RTL is
-frozen at commit f5bc403. Figures that rest on the SRAMs' typical-only timing
-view (derated 10%) are estimates. The integration notes in doc/ say how the
-chip places and feeds the engine.
+The engine is not signed off. Run r25 built both levels to GDS at commit
+a912c07's flow files and was signed off at commit 2711187. The tile passes
+its whole sign-off. The top gives SIGNOFF OPEN with 28 checks passed. Its
+one open check, parasitics, stands in `signoff/pending` as a 'tool:' row,
+because the check counts the 6,202 lane nets between abutted tiles as nets
+without parasitics, although they have no wire. `make check-physical-top`
+(every hop abutting pin to pin on one net) and `scripts/abutted_nets.tcl`
+(each wireless net proven a hop before flat timing reads it) stand in for it.
+Flat timing of r25 passes in both modes at SS and FF, the lane skew group
+included. The tile models still differ from flat timing by up to 31.4 ps at
+the U-turn pins between tiles 7 and 8, which the project's model comparison
+fails; run r26 buffers the U-turn at the top to remove the cause. r25 was
+built incrementally on an earlier build, so the release still needs one
+`make signoff` from an empty build at one commit. Every open item stands in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit
+f5bc403. Figures that rest on the SRAMs' typical-only timing view (derated
+10%) are estimates. The integration notes in doc/ say how the chip places and
+feeds the engine.
 
 ## Repository
 
@@ -117,6 +120,8 @@ import.
 | `make scan-flush-tile`, `make scan-flush-top` | a pattern shifted through every chain of a final netlist, failing on a missed or inverted bit |
 | `make check-physical` | lane pins under R180, outline, channel, M6 tracks, SLVT share and the sum of the two IR drops |
 | `make flat-timing`, `make model-vs-flat` | flat timing of the engine at SS and FF, each mode its own target (`make -k` runs shift after a miss in func), and the tile's Liberty models against it, with the abutted lane hops proven and given a SPEF of their own (`scripts/abutted_nets.tcl`); the port budgets' mean clock arrival counts the top's registers only, as sign-off and the model run see them |
+| `make ipe_top-macro` | the top's own views as the chip places it: an abstract LEF (M1 to M7 blocked, VDD and VSS on their M8 and M9 straps) and Liberty models at SS, TT and FF, each from a session of its own with the tile's max and min views and the top's extraction of that corner |
+| `make handoff RUN=rNN` | both levels' GDS, LEF, Liberty (the tile's max and min views), netlists, SPEF of each corner and func and shift SDC gathered in build/handoff with MANIFEST.tsv (size, SHA-256, level, corner, commit and tree state, run), and reports of the lane pins, the tile models against flat timing and the top's models; it fails on a missing or empty view or an unset run, and needs `make model-vs-flat` first |
 
 Each stage saves its database under build/ and is redone when the content of
 its inputs changes.
