@@ -27,14 +27,16 @@ package ipe_tb_pkg;
     int pred;
   } state_t;
 
+  // The offer fields of a beat lie 57 bits above the bid fields
+  localparam int SIDE_BITS = 57;
+
   function automatic quote_t decode_md(logic [127:0] word);
     quote_t quote;
-    quote.side[BID].price = word[31:0];
-    quote.side[BID].qty = word[55:32];
-    quote.side[BID].present = word[56];
-    quote.side[OFFER].price = word[88:57];
-    quote.side[OFFER].qty = word[112:89];
-    quote.side[OFFER].present = word[113];
+    for (int s = 0; s < 2; s++) begin
+      quote.side[s].price = word[SIDE_BITS * s +: 32];
+      quote.side[s].qty = word[SIDE_BITS * s + 32 +: 24];
+      quote.side[s].present = word[SIDE_BITS * s + 56];
+    end
     quote.a = word[117:114];
     quote.b = word[121:118];
     return quote;
@@ -43,12 +45,11 @@ package ipe_tb_pkg;
   function automatic logic [127:0] encode_md(quote_t quote);
     logic [127:0] word;
     word = '0;
-    word[31:0] = quote.side[BID].price;
-    word[55:32] = quote.side[BID].qty[23:0];
-    word[56] = quote.side[BID].present;
-    word[88:57] = quote.side[OFFER].price;
-    word[112:89] = quote.side[OFFER].qty[23:0];
-    word[113] = quote.side[OFFER].present;
+    for (int s = 0; s < 2; s++) begin
+      word[SIDE_BITS * s +: 32] = quote.side[s].price;
+      word[SIDE_BITS * s + 32 +: 24] = quote.side[s].qty[23:0];
+      word[SIDE_BITS * s + 56] = quote.side[s].present;
+    end
     word[117:114] = quote.a[3:0];
     word[121:118] = quote.b[3:0];
     return word;
@@ -253,22 +254,16 @@ package ipe_tb_pkg;
 
     function logic [127:0] month_beat(int month);
       logic [127:0] word;
-      state_t bid;
-      state_t offer;
-      bid = implied[BID][month];
-      offer = implied[OFFER][month];
+      state_t state;
       word = '0;
-      if (bid.present) begin
-        word[31:0] = bid.price;
-        word[55:32] = bid.qty[23:0];
-        word[56] = 1'b1;
-        word[121:118] = bid.pred[3:0];
-      end
-      if (offer.present) begin
-        word[88:57] = offer.price;
-        word[112:89] = offer.qty[23:0];
-        word[113] = 1'b1;
-        word[125:122] = offer.pred[3:0];
+      for (int s = 0; s < 2; s++) begin
+        state = implied[s][month];
+        if (state.present) begin
+          word[SIDE_BITS * s +: 32] = state.price;
+          word[SIDE_BITS * s + 32 +: 24] = state.qty[23:0];
+          word[SIDE_BITS * s + 56] = 1'b1;
+          word[118 + 4 * s +: 4] = state.pred[3:0];
+        end
       end
       word[117:114] = month[3:0];
       word[127:126] = 2'b10;
@@ -1029,6 +1024,55 @@ module ipe_top_tb;
     send_quote(a, b, 0, 0, 0, 0, 0, 0);
   endtask
 
+  // Worked cases as tables: quotes in send order, pairs to clear, and expected implied sides
+  typedef struct {
+    int a;
+    int b;
+    bit bid_present;
+    int bid_price;
+    int bid_qty;
+    bit offer_present;
+    int offer_price;
+    int offer_qty;
+  } case_quote_t;
+
+  typedef struct {
+    int a;
+    int b;
+  } case_pair_t;
+
+  typedef struct {
+    int month;
+    int side;
+    int price;
+    int qty;
+    int pred;
+    string chain;
+  } case_side_t;
+
+  task automatic send_quotes(case_quote_t quotes[$]);
+    foreach (quotes[i])
+      send_quote(quotes[i].a, quotes[i].b, quotes[i].bid_present, quotes[i].bid_price, quotes[i].bid_qty,
+                 quotes[i].offer_present, quotes[i].offer_price, quotes[i].offer_qty);
+  endtask
+
+  task automatic clear_pairs(case_pair_t pairs[$]);
+    foreach (pairs[i])
+      clear_pair(pairs[i].a, pairs[i].b);
+  endtask
+
+  task automatic expect_sides(case_side_t sides[$]);
+    foreach (sides[i])
+      expect_side(sides[i].month, sides[i].side, sides[i].price, sides[i].qty, sides[i].pred, sides[i].chain);
+  endtask
+
+  // Wait for a burst that covers every beat, then check the case's sides and that no other side is present
+  task automatic expect_case(case_side_t sides[$], bit [31:0] present_sides);
+    quiesce();
+    expect_sides(sides);
+    expect_only(present_sides);
+  endtask
+
   // Read a path word back, part 0 first, and compare it with the model's chain
   task automatic check_path(int number, int month, int s);
     logic [15:0] address;
@@ -1195,32 +1239,41 @@ module ipe_top_tb;
   // Book slots 24 to 30 of the running timeline with empty quotes (40 to 46 with three sweeps), so that the
   // pairs quoted next are read late
   task automatic book_late_slots();
-    clear_pair(0, 10);
-    clear_pair(0, 11);
-    clear_pair(0, 12);
+    clear_pairs('{'{0, 10}, '{0, 11}, '{0, 12}, '{1, 13}, '{0, 13}, '{1, 14}, '{1, 12}});
+  endtask
+
+  // Pairs that take pair-buffer entries 0 to 7 in fill_pair_buffer
+  localparam int BUFFERED_A [8] = '{2, 2, 2, 0, 0, 1, 1, 0};
+  localparam int BUFFERED_B [8] = '{14, 15, 13, 14, 15, 12, 14, 13};
+
+  // Fill every pair-buffer entry behind a closed cut, with three sweeps running. The first five pairs are
+  // reserved in slots 48 to 52 behind the booked slots, which fills every reservable slot of the window of
+  // (1,15), 43 to 52. A quote on (1,15) then closes the cut, the second quotes on the five pairs take
+  // entries 0 to 4, and three booked pairs, latest slot first, take entries 5 to 7. A quote on the booked
+  // pair (1,13) comes last and waits for an entry.
+  task automatic fill_pair_buffer();
+    book_late_slots();
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 5; i++)
+        send_quote(BUFFERED_A[i], BUFFERED_B[i], 1, random_range(-99, 99), random_range(1, 60), 1,
+                   random_range(100, 199), random_range(1, 60));
+      if (round == 0)
+        send_quote(1, 15, 1, random_range(-99, 99), random_range(1, 60), 1, random_range(100, 199),
+                   random_range(1, 60));
+    end
+    for (int i = 5; i < 8; i++)
+      clear_pair(BUFFERED_A[i], BUFFERED_B[i]);
     clear_pair(1, 13);
-    clear_pair(0, 13);
-    clear_pair(1, 14);
-    clear_pair(1, 12);
   endtask
 
   // Tests
   task automatic test_tiebreak();
     $display("tiebreak: equal prices resolved by quantity, then by the lower predecessor");
-    send_quote(1, 1, 1, 50, 4, 1, 60, 4);
-    send_quote(2, 2, 1, 50, 9, 1, 60, 9);
-    send_quote(5, 5, 1, 50, 9, 1, 60, 9);
-    send_quote(1, 3, 1, 0, 20, 1, 0, 20);
-    send_quote(2, 3, 1, 0, 20, 1, 0, 20);
-    send_quote(3, 5, 1, 0, 20, 1, 0, 20);
-    quiesce();
-    expect_side(3, BID, 50, 9, 2, "3,2");
-    expect_side(3, OFFER, 60, 9, 2, "3,2");
-    expect_side(1, BID, 50, 9, 3, "1,3,2");
-    expect_side(1, OFFER, 60, 9, 3, "1,3,2");
-    expect_side(5, BID, 50, 9, 3, "5,3,2");
-    expect_side(5, OFFER, 60, 9, 3, "5,3,2");
-    expect_only(32'h0000_0CCC);
+    send_quotes('{'{1, 1, 1, 50, 4, 1, 60, 4}, '{2, 2, 1, 50, 9, 1, 60, 9}, '{5, 5, 1, 50, 9, 1, 60, 9},
+                  '{1, 3, 1, 0, 20, 1, 0, 20}, '{2, 3, 1, 0, 20, 1, 0, 20}, '{3, 5, 1, 0, 20, 1, 0, 20}});
+    expect_case('{'{3, BID, 50, 9, 2, "3,2"}, '{3, OFFER, 60, 9, 2, "3,2"}, '{1, BID, 50, 9, 3, "1,3,2"},
+                  '{1, OFFER, 60, 9, 3, "1,3,2"}, '{5, BID, 50, 9, 3, "5,3,2"}, '{5, OFFER, 60, 9, 3, "5,3,2"}},
+                32'h0000_0CCC);
 
     run_sweeps(1);
     quiesce();
@@ -1230,35 +1283,20 @@ module ipe_top_tb;
 
     // Equal prices from both lanes, where the larger quantity differs from the smaller in bit 18 or bit 12
     // and the smaller holds lower bits that the larger lacks
-    send_quote(8, 8, 1, 1000, 24'h01_0000, 0, 0, 0);
-    send_quote(9, 8, 1, 10, 24'hFF_FFFF, 0, 0, 0);
-    send_quote(10, 10, 1, 1000, 24'h04_0000, 0, 0, 0);
-    send_quote(9, 10, 1, 10, 24'h30_0000, 0, 0, 0);
-    send_quote(12, 12, 1, 2000, 24'h00_0100, 1, 2100, 24'h00_0100);
-    send_quote(13, 12, 1, 20, 24'hFF_FFFF, 1, 30, 24'hFF_FFFF);
-    send_quote(14, 14, 1, 2000, 24'h00_1000, 1, 2100, 24'h00_1000);
-    send_quote(13, 14, 1, 20, 24'h30_0000, 1, 30, 24'h30_0000);
+    send_quotes('{'{8, 8, 1, 1000, 24'h01_0000, 0, 0, 0}, '{9, 8, 1, 10, 24'hFF_FFFF, 0, 0, 0},
+                  '{10, 10, 1, 1000, 24'h04_0000, 0, 0, 0}, '{9, 10, 1, 10, 24'h30_0000, 0, 0, 0},
+                  '{12, 12, 1, 2000, 24'h00_0100, 1, 2100, 24'h00_0100}, '{13, 12, 1, 20, 24'hFF_FFFF, 1, 30, 24'hFF_FFFF},
+                  '{14, 14, 1, 2000, 24'h00_1000, 1, 2100, 24'h00_1000}, '{13, 14, 1, 20, 24'h30_0000, 1, 30, 24'h30_0000}});
     quiesce();
-    expect_side(9, BID, 1010, 24'h04_0000, 10, "9,10");
-    expect_side(13, BID, 2020, 24'h00_1000, 14, "13,14");
-    expect_side(13, OFFER, 2130, 24'h00_1000, 14, "13,14");
+    expect_sides('{'{9, BID, 1010, 24'h04_0000, 10, "9,10"}, '{13, BID, 2020, 24'h00_1000, 14, "13,14"},
+                   '{13, OFFER, 2130, 24'h00_1000, 14, "13,14"}});
 
     // Equal price and quantity met again in sweep 2 from a lower month, with the entry as the smaller leg
-    clear_pair(8, 8);
-    clear_pair(8, 9);
-    clear_pair(10, 10);
-    clear_pair(9, 10);
-    clear_pair(12, 12);
-    clear_pair(12, 13);
-    clear_pair(14, 14);
-    clear_pair(13, 14);
-    send_quote(13, 13, 0, 0, 0, 1, 500, 7);
-    send_quote(10, 13, 0, 0, 0, 1, 20, 5);
-    send_quote(12, 13, 0, 0, 0, 1, 8, 9);
-    send_quote(10, 12, 0, 0, 0, 1, 12, 5);
+    clear_pairs('{'{8, 8}, '{8, 9}, '{10, 10}, '{9, 10}, '{12, 12}, '{12, 13}, '{14, 14}, '{13, 14}});
+    send_quotes('{'{13, 13, 0, 0, 0, 1, 500, 7}, '{10, 13, 0, 0, 0, 1, 20, 5}, '{12, 13, 0, 0, 0, 1, 8, 9},
+                  '{10, 12, 0, 0, 0, 1, 12, 5}});
     quiesce();
-    expect_side(12, OFFER, 508, 7, 13, "12,13");
-    expect_side(10, OFFER, 520, 5, 12, "10,12,13");
+    expect_sides('{'{12, OFFER, 508, 7, 13, "12,13"}, '{10, OFFER, 520, 5, 12, "10,12,13"}});
 
     // Random quotes on a narrow price grid give many ties
     start_traffic(TRAFFIC_TIES, 0);
@@ -1271,32 +1309,21 @@ module ipe_top_tb;
 
   task automatic test_visited();
     $display("visited: paths back to their own month are dropped, outrights are not published");
-    send_quote(0, 0, 1, 100, 10, 0, 0, 0);
-    send_quote(1, 1, 1, 90, 20, 0, 0, 0);
-    send_quote(0, 1, 1, 5, 6, 1, 8, 7);
-    quiesce();
-    expect_side(0, BID, 95, 6, 1, "0,1");
-    expect_side(1, BID, 92, 7, 0, "1,0");
-    expect_only(32'h0000_0005);
+    send_quotes('{'{0, 0, 1, 100, 10, 0, 0, 0}, '{1, 1, 1, 90, 20, 0, 0, 0}, '{0, 1, 1, 5, 6, 1, 8, 7}});
+    expect_case('{'{0, BID, 95, 6, 1, "0,1"}, '{1, BID, 92, 7, 0, "1,0"}}, 32'h0000_0005);
+
+    // A third sweep finds no new path
     run_sweeps(3);
-    quiesce();
-    expect_side(0, BID, 95, 6, 1, "0,1");
-    expect_side(1, BID, 92, 7, 0, "1,0");
-    expect_only(32'h0000_0005);
+    expect_case('{'{0, BID, 95, 6, 1, "0,1"}, '{1, BID, 92, 7, 0, "1,0"}}, 32'h0000_0005);
 
     // Outright exclusion
-    clear_pair(0, 0);
-    clear_pair(1, 1);
-    clear_pair(0, 1);
-    send_quote(4, 4, 1, 190, 3, 1, 200, 5);
-    send_quote(6, 6, 0, 0, 0, 1, 250, 5);
-    send_quote(4, 6, 1, -60, 5, 1, -30, 5);
+    clear_pairs('{'{0, 0}, '{1, 1}, '{0, 1}});
+    send_quotes('{'{4, 4, 1, 190, 3, 1, 200, 5}, '{6, 6, 0, 0, 0, 1, 250, 5}, '{4, 6, 1, -60, 5, 1, -30, 5}});
     run_sweeps(2);
     quiesce();
     expect_side(4, OFFER, 220, 5, 6, "4,6");
     expect_absent(4, BID);
-    expect_side(6, BID, 220, 3, 4, "6,4");
-    expect_side(6, OFFER, 260, 5, 4, "6,4");
+    expect_sides('{'{6, BID, 220, 3, 4, "6,4"}, '{6, OFFER, 260, 5, 4, "6,4"}});
     expect_only(32'h0000_3200);
 
     // Crossed spreads make cycles that only the visited masks stop
@@ -1317,11 +1344,9 @@ module ipe_top_tb;
   task automatic test_range();
     int dummy;
     $display("range: rejects at entry and quotes given as (b,a)");
-    send_quote(0, 0, 1, PRICE_LIMIT, 1, 0, 0, 0);
-    send_quote(0, 1, 0, 0, 0, 1, PRICE_LIMIT + 1, 2);
-    send_quote(0, 1, 0, 32'h7FFF_FFFF, 4, 1, 5, 3);
-    send_quote(0, 1, 1, -PRICE_LIMIT - 1, 2, 1, 1, 9);
-    send_quote(2, 2, 0, 0, 0, 1, -PRICE_LIMIT - 1, 1);
+    send_quotes('{'{0, 0, 1, PRICE_LIMIT, 1, 0, 0, 0}, '{0, 1, 0, 0, 0, 1, PRICE_LIMIT + 1, 2},
+                  '{0, 1, 0, 32'h7FFF_FFFF, 4, 1, 5, 3}, '{0, 1, 1, -PRICE_LIMIT - 1, 2, 1, 1, 9},
+                  '{2, 2, 0, 0, 0, 1, -PRICE_LIMIT - 1, 1}});
     quiesce();
     if (rejected_count != 3)
       fail($sformatf("bench counted %0d rejects, the worked case has 3", rejected_count));
@@ -1330,15 +1355,12 @@ module ipe_top_tb;
     check_counters();
 
     // A (5,3) quote replaces a (3,5) quote
-    send_quote(3, 5, 1, 1, 1, 1, 2, 1);
-    send_quote(3, 3, 1, 100, 10, 1, 110, 8);
+    send_quotes('{'{3, 5, 1, 1, 1, 1, 2, 1}, '{3, 3, 1, 100, 10, 1, 110, 8}});
     quiesce();
-    expect_side(5, BID, 98, 1, 3, "5,3");
-    expect_side(5, OFFER, 109, 1, 3, "5,3");
+    expect_sides('{'{5, BID, 98, 1, 3, "5,3"}, '{5, OFFER, 109, 1, 3, "5,3"}});
     send_quote(5, 3, 1, 7, 2, 1, 9, 4);
     quiesce();
-    expect_side(5, BID, 107, 2, 3, "5,3");
-    expect_side(5, OFFER, 119, 4, 3, "5,3");
+    expect_sides('{'{5, BID, 107, 2, 3, "5,3"}, '{5, OFFER, 119, 4, 3, "5,3"}});
     wait_cycles(EDGE_MARGIN_CYCLES);
     expect_edge(3, 5, 1, quote_word(3, 5, 1, -9, 4, 1, -7, 2));
 
@@ -1378,14 +1400,9 @@ module ipe_top_tb;
     $display("sweeps: one, two and three sweeps and leg chains from both path memories");
 
     // Worked case from the design review
-    send_quote(0, 0, 1, 100, 10, 0, 0, 0);
-    send_quote(1, 1, 1, 85, 10, 0, 0, 0);
-    send_quote(1, 0, 1, -12, 5, 0, 0, 0);
-    send_quote(1, 2, 0, 0, 0, 1, 3, 7);
-    quiesce();
-    expect_side(1, BID, 88, 5, 0, "1,0");
-    expect_side(2, BID, 85, 5, 1, "2,1,0");
-    expect_only(32'h0000_0014);
+    send_quotes('{'{0, 0, 1, 100, 10, 0, 0, 0}, '{1, 1, 1, 85, 10, 0, 0, 0}, '{1, 0, 1, -12, 5, 0, 0, 0},
+                  '{1, 2, 0, 0, 0, 1, 3, 7}});
+    expect_case('{'{1, BID, 88, 5, 0, "1,0"}, '{2, BID, 85, 5, 1, "2,1,0"}}, 32'h0000_0014);
     stop_engine(2);
     number = expected_number - 1;
     check_paths(number, 0, MONTHS - 1);
@@ -1400,8 +1417,7 @@ module ipe_top_tb;
 
     run_sweeps(1);
     quiesce();
-    expect_side(1, BID, 88, 5, 0, "1,0");
-    expect_side(2, BID, 82, 7, 1, "2,1");
+    expect_sides('{'{1, BID, 88, 5, 0, "1,0"}, '{2, BID, 82, 7, 1, "2,1"}});
     stop_engine(1);
     check_paths(expected_number - 1, 0, 3);
     set_control(32'h5);
@@ -1411,32 +1427,15 @@ module ipe_top_tb;
     quiesce();
     expect_side(2, BID, 82, 7, 1, "2,1");
 
-    // Four-month chain
-    clear_pair(0, 0);
-    clear_pair(1, 1);
-    clear_pair(0, 1);
-    clear_pair(1, 2);
-    send_quote(0, 0, 1, 100, 10, 0, 0, 0);
-    send_quote(3, 3, 0, 0, 0, 1, 200, 6);
-    send_quote(0, 1, 0, 0, 0, 1, 1, 9);
-    send_quote(1, 2, 0, 0, 0, 1, 2, 8);
-    send_quote(2, 3, 0, 0, 0, 1, 3, 7);
-    quiesce();
-    expect_side(1, BID, 99, 9, 0, "1,0");
-    expect_side(2, OFFER, 203, 6, 3, "2,3");
-    expect_only(32'h0000_0024);
-
+    // Four-month chain, one leg longer with each sweep
+    clear_pairs('{'{0, 0}, '{1, 1}, '{0, 1}, '{1, 2}});
+    send_quotes('{'{0, 0, 1, 100, 10, 0, 0, 0}, '{3, 3, 0, 0, 0, 1, 200, 6}, '{0, 1, 0, 0, 0, 1, 1, 9},
+                  '{1, 2, 0, 0, 0, 1, 2, 8}, '{2, 3, 0, 0, 0, 1, 3, 7}});
+    expect_case('{'{1, BID, 99, 9, 0, "1,0"}, '{2, OFFER, 203, 6, 3, "2,3"}}, 32'h0000_0024);
     run_sweeps(2);
-    quiesce();
-    expect_side(2, BID, 97, 8, 1, "2,1,0");
-    expect_side(1, OFFER, 205, 6, 2, "1,2,3");
-    expect_only(32'h0000_003C);
-
+    expect_case('{'{2, BID, 97, 8, 1, "2,1,0"}, '{1, OFFER, 205, 6, 2, "1,2,3"}}, 32'h0000_003C);
     run_sweeps(3);
-    quiesce();
-    expect_side(3, BID, 94, 7, 2, "3,2,1,0");
-    expect_side(0, OFFER, 206, 6, 1, "0,1,2,3");
-    expect_only(32'h0000_007E);
+    expect_case('{'{3, BID, 94, 7, 2, "3,2,1,0"}, '{0, OFFER, 206, 6, 1, "0,1,2,3"}}, 32'h0000_007E);
     stop_engine(3);
     number = expected_number - 1;
     check_paths(number, 0, MONTHS - 1);
@@ -1468,8 +1467,7 @@ module ipe_top_tb;
     int first;
     int offer;
     $display("far_pair: updates of (0,15) and of (a,15) for odd a just before every cut");
-    send_quote(0, 0, 1, 1000, 50, 1, 1010, 50);
-    send_quote(15, 15, 1, 1200, 50, 1, 1215, 50);
+    send_quotes('{'{0, 0, 1, 1000, 50, 1, 1010, 50}, '{15, 15, 1, 1200, 50, 1, 1215, 50}});
     quiesce();
     first = header_cycles.size() + 2;
 
@@ -1515,6 +1513,7 @@ module ipe_top_tb;
       quiesce();
       $display("[%0d] quotes on (%0d,15) at every phase of a recompute match the model", cycle, a);
     end
+
     check_counters();
   endtask
 
@@ -1549,8 +1548,7 @@ module ipe_top_tb;
     longint offered;
     longint taken;
     $display("repeat_pair: repeated quotes on (0,1), then on (6,13), must not stop other pairs");
-    send_quote(0, 0, 1, 700, 30, 1, 705, 30);
-    send_quote(1, 1, 1, 720, 30, 1, 726, 30);
+    send_quotes('{'{0, 0, 1, 700, 30, 1, 705, 30}, '{1, 1, 1, 720, 30, 1, 726, 30}});
     quiesce();
     md_stall_longest = 0;
     offered = md_offered;
@@ -1865,33 +1863,12 @@ module ipe_top_tb;
     expect_edge(2, 11, 1, second_word);
     quiesce();
 
-    // Five pairs wait in the pair buffer at once, in entries 0 to 4, and the last one is read back before
-    // its write-back. With three sweeps (2,14), (2,15), (2,13), (0,14) and (0,15) are reserved in slots 48
-    // to 52 behind the booked slots. That fills every reservable slot of the window of (1,15), 43 to 52,
-    // so a quote on (1,15) closes the cut, and the second quote on each of the five pairs goes into the
-    // buffer.
+    // Read (0,15) in entry 4 before its write-back
     $display("[%0d] edge-table reads of quotes waiting in the pair buffer", cycle);
     run_sweeps(3);
     for (int phase = 0; phase < 56; phase++) begin
       wait_phase(phase);
-      book_late_slots();
-      for (int round = 0; round < 2; round++) begin
-        for (int i = 0; i < 5; i++) begin
-          a = (i < 3) ? 2 : 0;
-          b = (i == 1 || i == 4) ? 15 : (i == 2) ? 13 : 14;
-          send_quote(a, b, 1, random_range(-99, 99), random_range(1, 60), 1, random_range(100, 199),
-                     random_range(1, 60));
-        end
-        if (round == 0)
-          send_quote(1, 15, 1, random_range(-99, 99), random_range(1, 60), 1, random_range(100, 199),
-                     random_range(1, 60));
-      end
-
-      // Four booked pairs again, latest slot first, fill the buffer, and the last of them waits for an entry
-      clear_pair(1, 12);
-      clear_pair(1, 14);
-      clear_pair(0, 13);
-      clear_pair(1, 13);
+      fill_pair_buffer();
 
       // Later reads meet the write-backs that follow the lane reads
       wait_cycles(4 * (phase % 4));
