@@ -53,8 +53,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=tiebreak",
-      "+test=visited",
+      "+test=tiebreak,visited",
       "+test=range",
       "+test=sweeps",
       "+test=far_pair",
@@ -64,6 +63,7 @@
       "+test=reg_reset",
       "+test=backpressure",
       "+test=windows",
+      "+test=pair_buffer",
       "+test=workload"
     ]
   },

@@ -64,8 +64,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=tiebreak",
-      "+test=visited",
+      "+test=tiebreak,visited",
       "+test=range",
       "+test=sweeps",
       "+test=far_pair",
@@ -75,6 +74,7 @@
       "+test=reg_reset",
       "+test=backpressure",
       "+test=windows",
+      "+test=pair_buffer",
       "+test=workload"
     ]
   },

@@ -1880,6 +1880,28 @@ module ipe_top_tb;
     check_counters();
   endtask
 
+  task automatic test_pair_buffer();
+    int entry;
+    int latency;
+    $display("pair_buffer: edge-table reads of every pair-buffer entry while the other entries wait");
+    run_sweeps(3);
+    for (int round = 0; round < 16; round++) begin
+      entry = round % 8;
+      wait_phase(0);
+      fill_pair_buffer();
+
+      // The first read of each pair takes port cycle 45, which slot 47 leaves free, while entries 0 to 4
+      // still wait for their lane reads. The second, 9 cycles later, takes port cycle 51, after the last
+      // lane read of the closed cut and ahead of all eight write-backs.
+      wait_cycles((round < 8) ? 0 : 9);
+      check_edge(BUFFERED_A[entry], BUFFERED_B[entry], latency);
+    end
+    $display("[%0d] reads of the pairs in entries 0 to 7 match their recent quotes", cycle);
+    run_sweeps(2);
+    quiesce();
+    check_counters();
+  endtask
+
   task automatic test_workload();
     int bursts;
     int first;
@@ -1916,8 +1938,40 @@ module ipe_top_tb;
     check_counters();
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "tiebreak": test_tiebreak();
+      "visited": test_visited();
+      "range": test_range();
+      "sweeps": test_sweeps();
+      "far_pair": test_far_pair();
+      "front_burst": test_front_burst();
+      "repeat_pair": test_repeat_pair();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "backpressure": test_backpressure();
+      "windows": test_windows();
+      "pair_buffer": test_pair_buffer();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Return the core and the bench's traffic settings to their state after the first reset
+  task automatic restart_core();
+    traffic_on = 0;
+    wait_sent();
+    ib_mode = IB_HIGH;
+    traffic_avoid_pair = -1;
+    burst_print_every = 1;
+    core_reset_pulse(10);
+    wait_core_reset_done();
+    wait_bursts(1);
+  endtask
+
   // Main sequence
   initial begin
+    int list_start;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1946,21 +2000,16 @@ module ipe_top_tb;
     wait_core_reset_done();
     wait_bursts(1);
 
-    case (test_name)
-      "tiebreak": test_tiebreak();
-      "visited": test_visited();
-      "range": test_range();
-      "sweeps": test_sweeps();
-      "far_pair": test_far_pair();
-      "front_burst": test_front_burst();
-      "repeat_pair": test_repeat_pair();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "backpressure": test_backpressure();
-      "windows": test_windows();
-      "workload": test_workload();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the listed tests in turn, each after a core reset
+    list_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (list_start > 0)
+          restart_core();
+        run_test(test_name.substr(list_start, i - 1));
+        list_start = i + 1;
+      end
+    end
 
     $display("[%0d] %0d bursts checked, %0d beats taken", cycle, bursts_done, taken_count());
     $display("BENCH PASS");
