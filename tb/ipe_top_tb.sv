@@ -969,6 +969,28 @@ module ipe_top_tb;
     $display("[%0d] quiet: burst of recompute %0d covers all %0d beats", cycle, expected_number - 1, last_cut);
   endtask
 
+  // Count the bursts that leave after the last beat offered is taken and before one whose cut holds it
+  task automatic count_bursts_to_cut(output int count);
+    int number;
+    int headers;
+    longint limit;
+    wait_sent();
+    number = taken_count();
+    headers = header_cycles.size();
+    count = 0;
+    limit = cycle + 400;
+    while (last_cut < number) begin
+      @(posedge clk);
+      if (header_cycles.size() > headers) begin
+        headers = header_cycles.size();
+        if (last_cut < number)
+          count++;
+      end
+      if (cycle > limit)
+        fail($sformatf("beat %0d is in no cut after 400 cycles", number));
+    end
+  endtask
+
   function automatic longint taken_cycle_last();
     return (taken_cycle.size() > 0) ? taken_cycle[taken_cycle.size() - 1] : 0;
   endfunction
@@ -1466,7 +1488,7 @@ module ipe_top_tb;
   task automatic test_far_pair();
     int first;
     int offer;
-    $display("far_pair: updates of (0,15) and of (a,15) for odd a just before every cut");
+    $display("far_pair: quotes just before every cut");
     send_quotes('{'{0, 0, 1, 1000, 50, 1, 1010, 50}, '{15, 15, 1, 1200, 50, 1, 1215, 50}});
     quiesce();
     first = header_cycles.size() + 2;
@@ -1514,6 +1536,59 @@ module ipe_top_tb;
       $display("[%0d] quotes on (%0d,15) at every phase of a recompute match the model", cycle, a);
     end
 
+    // (5,15) and (15,5) are one canonical pair with one window, so a quote alone on it reaches the same cut
+    // in either order. The rounds give each order both entries of the holding queue.
+    for (int phase = 0; phase < 40; phase++) begin
+      int later[4];
+      for (int round = 0; round < 4; round++) begin
+        bit reverse;
+        reverse = round == 1 || round == 2;
+        wait_phase(phase);
+        send_quote(reverse ? 15 : 5, reverse ? 5 : 15, 1, random_range(-300, -150), random_range(1, 60), 1,
+                   random_range(-149, 0), random_range(1, 60));
+        count_bursts_to_cut(later[round]);
+        quiesce();
+      end
+      if (later[1] != later[0] || later[2] != later[0] || later[3] != later[0])
+        fail($sformatf("quotes on (5,15) and (15,5) sent at phase %0d reach their cuts %0d, %0d, %0d and %0d bursts later",
+                       phase, later[0], later[1], later[2], later[3]));
+    end
+    $display("[%0d] quotes on (5,15) and (15,5) reach the same cut at every phase of a recompute", cycle);
+
+    // A quote held in the decision stage across cycle 0 takes the slot that it would take if it came after.
+    // With one sweep, (15,15) closes the cut and takes slot 3 of the next timeline, and twelve more quotes
+    // book every other reservable slot up to 17. (4,14), whose window is slots 4 to 17, then waits across
+    // cycle 0 and takes slot 4 of the following timeline, and (0,8) takes slot 6. A quote on (15,15) decided
+    // in cycle 22 finds slot 5 alone in its window. The reference round sends (4,14) after cycle 0, and
+    // (15,15) sent at each of 20 phases must reach the same cut in both rounds. Ten idle cycles after a burst
+    // put the first quote in cycle 1 of the next recompute.
+    run_sweeps(1);
+    quiesce();
+    for (int phase = 0; phase < 20; phase++) begin
+      int later[2];
+      longint start;
+      for (int held = 0; held < 2; held++) begin
+        wait_phase(10);
+        start = cycle;
+        send_quotes('{'{15, 15, 1, 5000, 5, 1, 5100, 5}, '{14, 15, 1, 1, 5, 1, 2, 5}, '{14, 14, 1, 5000, 5, 1, 5100, 5},
+                      '{13, 15, 1, 1, 5, 1, 2, 5}, '{13, 14, 1, 1, 5, 1, 2, 5}, '{0, 10, 1, 1, 5, 1, 2, 5},
+                      '{1, 12, 1, 1, 5, 1, 2, 5}, '{2, 14, 1, 1, 5, 1, 2, 5}, '{0, 11, 1, 1, 5, 1, 2, 5},
+                      '{0, 12, 1, 1, 5, 1, 2, 5}, '{1, 13, 1, 1, 5, 1, 2, 5}, '{0, 13, 1, 1, 5, 1, 2, 5},
+                      '{1, 14, 1, 1, 5, 1, 2, 5}});
+        if (!held)
+          wait_cycles(int'(start + 34 - cycle));
+        send_quotes('{'{4, 14, 1, 1, 5, 1, 2, 5}, '{0, 8, 1, 1, 5, 1, 2, 5}});
+        wait_cycles(int'(start + 40 + phase - cycle));
+        send_quote(15, 15, 1, 5000 + phase, 5, 1, 5100, 5);
+        count_bursts_to_cut(later[held]);
+        quiesce();
+      end
+      if (later[1] != later[0])
+        fail($sformatf("(15,15) sent at phase %0d reaches its cut %0d bursts later behind a held (4,14), %0d without",
+                       phase, later[1], later[0]));
+    end
+    $display("[%0d] a quote held across cycle 0 leaves the later quotes in the same cuts", cycle);
+    run_sweeps(2);
     check_counters();
   endtask
 
