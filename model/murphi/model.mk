@@ -6,6 +6,7 @@ MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
 # Each run is model:fault. Fault 0 must pass and every other fault must be reported.
+# Both models take the four-month chain from four_month_chain.m, which assemble.awk inserts.
 MODEL_RUNS := \
   update_order:0 update_order:1 update_order:2 update_order:3 \
   sequencer_pipeline:0 sequencer_pipeline:1 sequencer_pipeline:2 sequencer_pipeline:3 \
@@ -20,7 +21,7 @@ model:
 	  fault=$${run#*:}; \
 	  stem=$(MODEL_BUILD)/$$name-fault$$fault; \
 	  echo "model: $$name with fault $$fault"; \
-	  sed "s/^  FAULT : 0;/  FAULT : $$fault;/" $(MODEL_SOURCE)/$$name.m > $$stem.m; \
+	  awk -v source=$(MODEL_SOURCE) -v fault=$$fault -f $(MODEL_SOURCE)/assemble.awk $(MODEL_SOURCE)/$$name.m > $$stem.m; \
 	  grep -q "^  FAULT : $$fault;" $$stem.m; \
 	  rumur --threads $(MODEL_THREADS) --output $$stem.c $$stem.m; \
 	  cc -O2 -mcx16 -o $$stem $$stem.c -lpthread; \
