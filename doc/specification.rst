@@ -559,6 +559,10 @@ reported.
      - rejected beats, prices, the register crossing, the months and pairs
        that take no part, and late starts
 
+Both models take the four-month chain, its send windows, the pair buffer
+and the end tiles from ``four_month_chain.m``, which ``make model`` inserts
+into each.
+
 The pipeline model has the plan's depth, with a beat decided one cycle after
 it is taken and port claims made two cycles ahead, which gives leads of 4
 slots in the running timeline and at least 2 in the next. The RTL decides a
@@ -616,9 +620,10 @@ Each counterexample gave one rule of the sequencer.
 Cases C1 to C6 each have a directed case in the sequencer unit test
 (``tests/sequencer``, test ``ordering_cases``, with ``buffer_bypass`` for
 C1). The top testbench's ``+test=repeat_pair`` drives buffered quotes into
-implied prices, and ``+test=windows`` reads the edge table under a fully
-booked lane. The canonical pair is covered by ``+test=range`` and by the
-unit test's ``reverse_pair``.
+implied prices, ``+test=windows`` reads the edge table under a fully
+booked lane, and ``+test=pair_buffer`` reads the pair of every buffer entry
+while the other entries wait. The canonical pair is covered by
+``+test=range`` and by the unit test's ``reverse_pair``.
 
 Leg chains
 ==========

@@ -50,7 +50,7 @@ in `runs/` gives the tool's lines. SS is the slow corner and FF the fast one.
 | Scan chains | at most 600 flops | 482 in the tile, 570 at the top | 4096210, r18 |
 | Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | 0 errors over 6 chains and 2,890 flops in the tile and 115 chains and 56,515 flops in the top | 2711187, r25 |
 | Two-sweep recompute interval | at most 40 cycles | 40 | 2711187, r25 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 85% | ea0065a, r08 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 96.7%, 85% (r08 86.7%, 85%) | edb6f10, r27 |
 | Coverage | 90% of lines and branches | tile 100% and 97.7%, top 98.7% and 98.1% | 68f4994, r07; CI step top_bench |
 | Engine placed cells | about 382,000 | about 398,000, `MONTHS` = 16 | r02, r03 |
 
