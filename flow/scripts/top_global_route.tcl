@@ -357,6 +357,187 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
   -digits 1 > $reports/top_grt_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/top_grt_electrical.rpt
 report_design_area
+
+# Buffer the lanes' U-turn beside tiles 7 and 8
+# Every lane bit between the two tiles climbs about 110 um of the east strip. Driven straight from a tile pin, such
+# a net reached tile 8's inputs with a 240 ps edge at SS (321 ps at the first cell inside), and the tiles' Liberty
+# views, which see a pin and a lumped load, read those paths up to 31 ps off flat timing in run r25. A buffer beside
+# each tile pin leaves the pin a short stub, and the long wire runs between two top cells, which the top's timing
+# and flat timing compute alike. The buffers go in after repair, which has no use for them: inserted at
+# placement, they left the setup repair here rerouting for over 45 minutes without finishing its first pass.
+note_step "U-turn buffers"
+set uturn_launch [[ord::get_db] findMaster [setting TOP_UTURN_LAUNCH_BUFFER BUFx4_ASAP7_75t_L]]
+set uturn_capture [[ord::get_db] findMaster [setting TOP_UTURN_CAPTURE_BUFFER BUFx2_ASAP7_75t_L]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set tiles [tile_instances]
+set turn_tiles [list [lindex $tiles [expr { [llength $tiles] / 2 - 1 }] 1] [lindex $tiles [expr { [llength $tiles] / 2 }] 1]]
+set turn_east [[[lindex $turn_tiles 0] getBBox] xMax]
+
+# Open a column beside the tiles in the corridor's placement blockage
+set buffer_width [dbu [setting TOP_UTURN_BUFFER_WIDTH 2.16]]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box xMin] > $turn_east && [$box xMin] < $turn_east + [dbu 5] } {
+    set corridor [list [expr { [$box xMin] + $buffer_width }] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block {*}$corridor
+    puts [format "U-turn corridor now starts at x = %.3f um" [um [lindex $corridor 0]]]
+  }
+}
+
+proc uturn_buffer { master name iterm input_side } {
+  global site_width
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$iterm getBBox]
+  set x [expr { [[[$iterm getInst] getBBox] xMax] + [dbu 1.08] + 4 * $site_width }]
+  $buffer setLocation $x [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  set stub [odb::dbNet_create $block $name]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $stub
+  if { $input_side } {
+    [$buffer findITerm Y] connect $stub
+    [$buffer findITerm A] connect $net
+  } else {
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $net
+  }
+}
+
+global_route -start_incremental
+set turn_nets 0
+foreach iterm [[lindex $turn_tiles 0] getITerms] {
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set ends {}
+  foreach other [$net getITerms] {
+    if { [$other getInst] in $turn_tiles } {
+      lappend ends $other
+    }
+  }
+  if { [llength $ends] != 2 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
+    continue
+  }
+  foreach end $ends {
+    if { [$end isOutputSignal] } {
+      uturn_buffer $uturn_launch uturn_launch_$turn_nets $end 0
+    } else {
+      uturn_buffer $uturn_capture uturn_capture_$turn_nets $end 1
+    }
+  }
+  incr turn_nets
+}
+puts "$turn_nets U-turn nets buffered at both tiles"
+if { $turn_nets != [setting TOP_UTURN_NETS 443] } {
+  error "found $turn_nets U-turn nets between tiles [[lindex $turn_tiles 0] getName] and [[lindex $turn_tiles 1] getName]"
+}
+detailed_placement
 global_connect
+global_route -end_incremental -congestion_report_file $reports/top_congestion_uturn.rpt
+check_placement
+estimate_parasitics -global_routing
+report_top_clocks "After the U-turn buffers"
+
+# Take the tree's double spacing off nets that reach register pins
+# The builder gives each tree's root net a non-default rule. A gate that the tree stage lets drive its registers
+# does so on that net, so in run r25 208 nets carried the rule to 15 to 24 clock pins each in the packed output
+# stage. Every violation that the detailed router's last five iterations worked on was on such a net, and its
+# seventh iteration took 63 minutes and 29.8 GB for 27 of them.
+set plain_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] == "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      $net setNonDefaultRule NULL
+      incr plain_nets
+      break
+    }
+  }
+}
+puts "$plain_nets register clock nets without the tree's non-default rule"
+
+# Guide the tiles' clock legs straight over their pins
+# The global router took every leaf of the H-tree up M7 4 to 30 um beside its tile pins, with M6 jogs at both
+# ends, though M7 over the array is 5% used. In run r23 the west leaves carried 27 to 45 um of M6 after detailed
+# routing and reached their tiles 10 to 16 ps after the east ones. Each leaf's guides are replaced by an M7 column
+# three gcells wide over each tile pin, joined on M6 in the channel beside its buffer, which the detailed router
+# then follows.
+set gcell_grid [$block getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+set gcell [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
+if { [lindex $grid_x 0] != 0 || [lindex $grid_y 0] != 0 || [lindex $grid_y 1] - [lindex $grid_y 0] != $gcell } {
+  error "the global route's gcells are not square from the origin"
+}
+proc gcell_low { value } {
+  global gcell
+  return [expr { ($value / $gcell) * $gcell }]
+}
+proc add_guide { net layer via_layer x_low y_low x_high y_high { term 0 } } {
+  set tech [ord::get_db_tech]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+    [odb::new_Rect $x_low $y_low $x_high $y_high] 0]
+  $guide setIsConnectedToTerm $term
+}
+
+set guided_legs 0
+foreach net [$block getNets] {
+  if { ![string match tile_clock_*_out [$net getName]] } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [[[$iterm getInst] getMaster] getName] == "ipe_tile" } {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver == "" || [llength $sinks] == 0 } {
+    continue
+  }
+  set guides [$net getGuides]
+  foreach guide $guides {
+    odb::dbGuide_destroy $guide
+  }
+
+  # Reach M6 at the buffer
+  set box [$driver getBBox]
+  set driver_x [gcell_low [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set channel_y [gcell_low [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  add_guide $net M1 M2 $driver_x $channel_y [expr { $driver_x + $gcell }] [expr { $channel_y + $gcell }] 1
+  foreach layer {M2 M3 M4 M5} via {M3 M4 M5 M6} {
+    add_guide $net $layer $via $driver_x $channel_y [expr { $driver_x + $gcell }] [expr { $channel_y + $gcell }]
+  }
+
+  # Run each leg on M7 over its tile pin
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    set pin_x [gcell_low [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set pin_y [gcell_low [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set column_low [expr { $pin_x - $gcell }]
+    set column_high [expr { $pin_x + 2 * $gcell }]
+    add_guide $net M6 M6 [expr { min($column_low, $driver_x) }] $channel_y \
+      [expr { max($column_high, $driver_x + $gcell) }] [expr { $channel_y + $gcell }]
+    add_guide $net M6 M7 $column_low $channel_y $column_high [expr { $channel_y + $gcell }]
+    add_guide $net M7 M7 $column_low [expr { min($pin_y, $channel_y) }] $column_high \
+      [expr { max($pin_y, $channel_y) + $gcell }]
+    add_guide $net M6 M7 $column_low $pin_y $column_high [expr { $pin_y + $gcell }]
+    add_guide $net M5 M6 $column_low $pin_y $column_high [expr { $pin_y + $gcell }]
+    add_guide $net M5 M5 $pin_x $pin_y [expr { $pin_x + $gcell }] [expr { $pin_y + $gcell }] 1
+    incr guided_legs
+  }
+}
+puts "$guided_legs tile clock legs guided straight"
+if { $guided_legs != [llength [tile_instances]] } {
+  error "guided $guided_legs tile clock legs for [llength [tile_instances]] tiles"
+}
 
 write_db $build_dir/top_7_grt.odb
