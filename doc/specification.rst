@@ -912,6 +912,15 @@ stage's region starts 1.08 um of halo and 12.96 um of U-turn further east,
 at x = 474.12 um, and is 46.44 um wide. A placement blockage of 12.528 um
 between the two, from x = 461.376 um, keeps the U-turn free of cells.
 
+Each of the 443 lane nets of the U-turn climbs about 110 um from tile 7's
+east pins to tile 8's. The global route stage buffers every one of them
+once repair is done: a BUFx4 beside the driving tile's pin and a BUFx2
+beside the receiving tile's pin, in a 2.16 um column that the stage opens
+at the west side of the blockage. Every tile pin then drives or receives a
+stub of about 2 um with a sharp edge, which is the load range in which the
+tile's Liberty views follow flat timing, and the long wire lies between two
+top cells.
+
 Row 0 stands at (59.184, 6.48) um. Row 1 is placed at the nearest origin
 where its pins fall on the top's M4 and M5 tracks and its cells on the
 sites, which is (58.968, 115.56) um, 0.216 um west of row 0 and 1.08 um

@@ -393,7 +393,9 @@ proc uturn_buffer { master name iterm input_side } {
   set x [expr { [[[$iterm getInst] getBBox] xMax] + [dbu 1.08] + 4 * $site_width }]
   $buffer setLocation $x [expr { ([$box yMin] + [$box yMax]) / 2 }]
   $buffer setPlacementStatus PLACED
-  set stub [odb::dbNet_create $block $name]
+  # Name the stub apart from its buffer, since a SPEF node of a net named like an instance reads as that
+  # instance's pin (STA-1652 on every stub's coupling in run r26)
+  set stub [odb::dbNet_create $block ${name}_stub]
   set net [$iterm getNet]
   $iterm disconnect
   $iterm connect $stub
@@ -435,32 +437,46 @@ puts "$turn_nets U-turn nets buffered at both tiles"
 if { $turn_nets != [setting TOP_UTURN_NETS 443] } {
   error "found $turn_nets U-turn nets between tiles [[lindex $turn_tiles 0] getName] and [[lindex $turn_tiles 1] getName]"
 }
+# Take the tree's double spacing off nets that reach register pins
+# The builder gives each tree's root net a non-default rule. A gate that the tree stage lets drive its registers
+# does so on that net, so in run r25 208 nets carried the rule to 15 to 24 clock pins each in the packed output
+# stage. Every violation that the detailed router's last five iterations worked on was on such a net, and its
+# seventh iteration took 63 minutes and 29.8 GB for 27 of them. Without the rule (run r26) the route took 49
+# minutes, but those nets lost the wider spacing, and 28 clock pins passed 57 ps at TT against 4 before,
+# up to 64.9 ps, so each of their BUFx12f drivers takes the BUFx16f of its threshold voltage.
+set plain_nets 0
+set larger_drivers 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] == "NULL" } {
+    continue
+  }
+  set registers 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      incr registers
+    }
+  }
+  if { $registers == 0 } {
+    continue
+  }
+  $net setNonDefaultRule NULL
+  incr plain_nets
+  if { $driver != "" && [regexp {^BUFx12f_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> vt] } {
+    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    incr larger_drivers
+  }
+}
+puts "$plain_nets register clock nets without the tree's non-default rule, $larger_drivers drivers to BUFx16f"
+
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/top_congestion_uturn.rpt
 check_placement
 estimate_parasitics -global_routing
 report_top_clocks "After the U-turn buffers"
-
-# Take the tree's double spacing off nets that reach register pins
-# The builder gives each tree's root net a non-default rule. A gate that the tree stage lets drive its registers
-# does so on that net, so in run r25 208 nets carried the rule to 15 to 24 clock pins each in the packed output
-# stage. Every violation that the detailed router's last five iterations worked on was on such a net, and its
-# seventh iteration took 63 minutes and 29.8 GB for 27 of them.
-set plain_nets 0
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] == "NULL" } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
-      $net setNonDefaultRule NULL
-      incr plain_nets
-      break
-    }
-  }
-}
-puts "$plain_nets register clock nets without the tree's non-default rule"
 
 # Guide the tiles' clock legs straight over their pins
 # The global router took every leaf of the H-tree up M7 4 to 30 um beside its tile pins, with M6 jogs at both
