@@ -34,4 +34,5 @@ r23,2026-12-24,9b42f98 (make ipe_top-gds on a copy of r22's build; clock ECO onw
 r24,2026-12-24,9b42f98 with 646130d's flow files (make ipe_tile-gds on a copy of r22's tile build; hold ECO onward),ipe_tile,signoff PASS (lane group 8.6 ps at SS after five leaf swaps; not recorded; top not rebuilt),+0.0094,0.000,+0.0061 FF,0,0,3310,,r24_tile_lane_group.rst
 r25,2026-12-24,a912c07 (make ipe_top-gds on a copy of r23's build; tile hold ECO onward),ipe_tile,signoff PASS recorded (lane group 8.6 ps at SS; database as r24's),+0.0094,0.000,+0.0061 FF,0,0,3310,,r25_lane_tile_rebuild.rst
 r25,2026-12-24,a912c07 (make ipe_top-gds on a copy of r23's build; tree stage onward; routed database r23's byte for byte) with the sign-off recorded at 2711187,ipe_top,whole sign-off recorded (OPEN: parasitics tool only); flat timing passes at SS and FF; model against flat fails at the U-turn (31.44 ps),+0.0211,0.000,+0.0064 FF,0,0,7682,,r25_lane_tile_rebuild.rst
+r26,2026-12-25,cf07851 (make ipe_top-gds on a copy of r25's build; global route stage onward),ipe_top,detailed route 49 min (0 violations after seven iterations); 7 clock pins over 60 ps at TT after the clock ECO; flat timing stopped on the U-turn stubs' SPEF names,,,,0,0,,,r26_top_uturn_route.rst
 r27,2026-12-24,edb6f10,ipe_top,mutants (29 of 30 and 17 of 20 caught),,,,,,,,r27_bench_survivors.rst
