@@ -524,7 +524,7 @@ Open items
 ==========
 
 The project lists every miss in ``signoff/pending`` with its figure and
-cause. At run r25 the rows are these:
+cause. With the top flow of commit 8c41305 (run r28) the rows are these:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -540,13 +540,19 @@ cause. At run r25 the rows are these:
      - ``make check-physical-top`` finds every hop abutting pin to pin on
        one net, and ``scripts/abutted_nets.tcl`` proves each wireless net
        a hop and gives flat timing a parasitic section for it.
-   * - ``model_vs_flat``
-     - 50 of 27,778 tile port checks at SS and 46 at FF differ from flat
-       timing by more than 10 ps, all at the U-turn pins of tiles 7 and 8,
-       worst +31.44 ps at ``g_tile[7].u_tile/upd_out[26]``. The long
-       U-turn nets reach tile 8 with edges of 240 to 320 ps, which a pin
-       view with a lumped load cannot follow.
-     - flat timing of the engine, which passes on those paths
+   * - ``ipe_top:electrical``
+     - The longest U-turn nets, up to 190 um from the launch buffer beside
+       tile 7 to the capture buffer beside tile 8, reach 509.5 ps of slew
+       at SS against 320 ps.
+     - none; run r25, without the U-turn buffers, passes the check
+   * - ``ipe_top:clocks``
+     - Three clock pins behind one output-stage gate reach 60.866 ps at TT
+       against 60 ps.
+     - none; run r25 passes the check at 57.168 ps
+
+In run r28 the tile models agree with flat timing within 6.3 ps on all
+27,778 tile port checks, since every tile pin of the U-turn now has a top
+buffer beside it.
 
 The lane inputs of every tile also carry about 2,100 hold buffers that
 flat timing shows the engine does not need. Their removal rebuilds both

@@ -994,6 +994,13 @@ insertion lowers it. In r25 every tile pin is at least 84 ps inside it, and
 the skew across the top, 9.2 ps inside its limit, is the figure that binds
 the tree.
 
+The tiles' H-tree runs in the channel on M4 and drops to each pair of tiles
+on M7. The global route stage writes the guides of its eight leaves itself,
+as one M7 column over each tile pin, because the router had run them up to
+30 um to the side with M6 jogs. In run r26 the leaves came out 211.9 to
+212.8 um long, against 212.5 to 260.8 um in r25, and the tile clock pins
+of run r28 reach 245.2 ps at SS with chain neighbours 10.4 ps apart.
+
 The tile's clock tree builder has no skew groups, so the lane group's 10 ps
 is measured after the tree is built and not enforced by it. The tile's hold
 ECO stage narrows the group after routing: it moves the leaf buffers of the

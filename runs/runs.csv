@@ -36,3 +36,4 @@ r25,2026-12-24,a912c07 (make ipe_top-gds on a copy of r23's build; tile hold ECO
 r25,2026-12-24,a912c07 (make ipe_top-gds on a copy of r23's build; tree stage onward; routed database r23's byte for byte) with the sign-off recorded at 2711187,ipe_top,whole sign-off recorded (OPEN: parasitics tool only); flat timing passes at SS and FF; model against flat fails at the U-turn (31.44 ps),+0.0211,0.000,+0.0064 FF,0,0,7682,,r25_lane_tile_rebuild.rst
 r26,2026-12-25,cf07851 (make ipe_top-gds on a copy of r25's build; global route stage onward),ipe_top,detailed route 49 min (0 violations after seven iterations); 7 clock pins over 60 ps at TT after the clock ECO; flat timing stopped on the U-turn stubs' SPEF names,,,,0,0,,,r26_top_uturn_route.rst
 r27,2026-12-24,edb6f10,ipe_top,mutants (29 of 30 and 17 of 20 caught),,,,,,,,r27_bench_survivors.rst
+r28,2026-12-25,8c41305 (make ipe_top-gds on a copy of r25's build; global route stage onward),ipe_top,routed and final (route 51 min); model against flat and flat timing pass; timing sign-off FAIL on U-turn slew (509.5 ps) and clock-pin slew (60.866 ps),+0.0185,0.000,+0.0054 FF,0,0,,,r28_top_uturn_model.rst

@@ -27,7 +27,7 @@ in `runs/` gives the tool's lines. SS is the slow corner and FF the fast one.
 | Flat setup at SS (`make flat-timing`) | at least 0 | +18.2 ps in func, +829.8 ps in shift | 2711187, r25 |
 | Flat hold at FF | at least 0 | +2.4 ps in func, +6.4 ps in shift | 2711187, r25 |
 | Flat hold at FF on the lane hops, U-turn and chain ends (DR-9) | at least 0 | +92.1, +138.7, +33.5 ps | 2711187, r25 |
-| Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 50 of 27,778 checks beyond 10 ps at SS and 46 at FF, all at the U-turn pins, worst +31.44 ps setup at SS and -21.54 ps hold at FF | 2711187, r25 |
+| Tile models against flat timing (`make model-vs-flat`) | within 10 ps on every tile port path | 0 of 27,778 checks beyond 10 ps at SS and FF, worst +6.30 ps, with the U-turn buffered (r25 without: 50 and 46 beyond, worst +31.44 ps) | 8c41305, r28 |
 | Tile insertion delay | at most 350 ps | 232.9 ps at SS | a912c07, r25 |
 | Top root to any flop | at most 595 ps | 510.5 ps at SS | 2711187, r25 |
 | Top root to a tile clock pin | at most 595 ps less the latest tile insertion in flat timing less 30 ps: 339.5 ps at SS, 425.3 ps at FF | 255.4 ps at SS, 190.5 ps at FF | 2711187 with 8112759's flat script, r25 |
@@ -35,7 +35,7 @@ in `runs/` gives the tool's lines. SS is the slow corner and FF the fast one.
 | Skew across the top | at most 100 ps | 90.8 ps at SS, 64.6 ps at FF | 2711187, r25 |
 | Clock pins of chain neighbours | within 20 ps | 13.5 ps at SS, 14.5 ps at FF | 2711187, r25 |
 | Lane skew group | within 10 ps | 8.6 ps at SS, 6.4 ps at FF, in flat timing of the built engine | 2711187, r25 |
-| Clock-pin slew at TT | at most 60 ps | 57.168 ps | 2711187, r25 |
+| Clock-pin slew at TT | at most 60 ps | 57.168 ps (r25); 60.866 ps on 3 pins with 8c41305's flow (r28, a miss) | 2711187, r25; 8c41305, r28 |
 | Tile outline | about 2:1 at 58%, 5,000 to 5,150 um2 | 50.112 x 101.520 um (2.026), 5,087.4 um2, scan netlist 57.6% of the core | 9333ed2, r09 |
 | Top die | at most 118,000 um2 | 520.56 x 224.64 um, 116,938.6 um2 | f9fe835, r13 |
 | Channel between the rows | at most 10 um | 7.56 um | 2711187, r25 |
@@ -46,7 +46,7 @@ in `runs/` gives the tool's lines. SS is the slow corner and FF the fast one.
 | Static IR drop, top | at most 2% | VDD 0.700%, VSS 1.847% | 2711187, r25 |
 | Static IR drop, both levels | at most 3% | VDD 1.019%, VSS 2.144% | 2711187, r25 |
 | Top DRC and LVS (`signoff run`) | no marker in a rule that stock blocks keep, no open, short or port fault | both pass | 2711187, r25 |
-| Top detailed route | no violations | 0 after ten iterations, 3 h 17 min on 14 threads | a912c07, r25 |
+| Top detailed route | no violations | 0 after seven iterations, 51 min on 14 threads (r25 3 h 17 min) | 8c41305, r28 |
 | Scan chains | at most 600 flops | 482 in the tile, 570 at the top | 4096210, r18 |
 | Scan flush (`make scan-flush-tile`, `make scan-flush-top`) | no missed or inverted bit | 0 errors over 6 chains and 2,890 flops in the tile and 115 chains and 56,515 flops in the top | 2711187, r25 |
 | Two-sweep recompute interval | at most 40 cycles | 40 | 2711187, r25 |
@@ -65,15 +65,22 @@ without parasitics, although they have no wire. `make check-physical-top`
 (every hop abutting pin to pin on one net) and `scripts/abutted_nets.tcl`
 (each wireless net proven a hop before flat timing reads it) stand in for it.
 Flat timing of r25 passes in both modes at SS and FF, the lane skew group
-included. The tile models still differ from flat timing by up to 31.4 ps at
-the U-turn pins between tiles 7 and 8, which the project's model comparison
-fails; run r26 buffers the U-turn at the top to remove the cause. r25 was
-built incrementally on an earlier build, so the release still needs one
-`make signoff` from an empty build at one commit. Every open item stands in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit
-f5bc403. Figures that rest on the SRAMs' typical-only timing view (derated
-10%) are estimates. The integration notes in doc/ say how the chip places and
-feeds the engine.
+included, but its tile models differ from flat timing by up to 31.4 ps at
+the U-turn between tiles 7 and 8.
+
+The top flow of main (commit 8c41305) buffers the U-turn beside both tiles,
+takes the tree's double spacing off register clock nets and routes the
+H-tree's leaves straight. Run r28 built the top with it on r25's tile: the
+models then agree with flat timing within 6.3 ps on every tile port path,
+flat timing passes, and the detailed route takes 51 minutes instead of 3 h
+17 min. Its timing sign-off has two new misses, both listed in
+`signoff/pending`: the longest U-turn nets reach their capture buffers with
+edges up to 509.5 ps against 320 ps, and three clock pins reach 60.866 ps
+against 60 ps at TT. r25 and r28 were built incrementally on earlier builds,
+so the release still needs one `make signoff` from an empty build at one
+commit. The RTL is frozen at commit f5bc403. Figures that rest on the
+SRAMs' typical-only timing view (derated 10%) are estimates. The
+integration notes in doc/ say how the chip places and feeds the engine.
 
 ## Repository
 
