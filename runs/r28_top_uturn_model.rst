@@ -94,8 +94,14 @@ tile 8, and the U-turn nets run 10 to 190 um. The BUFx4 at the launch end
 drives the longest of them with no repeater, where before the tile's own
 output buffer drove the same wire to a 240 ps edge at the pin and the
 repair stage saw it as a tile port. The stage adds the buffers after
-repair, so repair never sees these nets. The next change is a repeater or
-a stronger launch buffer on the long U-turn nets, judged on this report.
+repair, so repair never sees these nets. In r25 the same net ran 117 um
+of M3 and 72 um of M5 straight between the two tiles' pins, and nothing
+checked its edge there, since the tile's Liberty view gives its input pins
+no transition limit; the slow edge is old, and a top cell at the end of the
+net brings it under the check. Because tile 8 mirrors tile 7, every U-turn
+net's midpoint lies at the height of the channel between the rows, so a
+column of repeaters in the corridor at the channel's rows would halve the
+long nets. That change has not been made or run.
 
 Sign-off's clock-pin slew fails on one net:
 
