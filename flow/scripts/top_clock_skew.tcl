@@ -1,4 +1,4 @@
-# Top clock skew ECO: late clock branches swapped to SLVT in place
+# Top clock skew ECO: late clock branches swapped to SLVT, early tile branches to RVT, in place
 #
 # Run by top_clock_eco.tcl in a session of its own, at SS alone, on the routed database with the slew ECO's swaps.
 # It reads the clock ECO's extraction, which a threshold-voltage swap leaves valid, and writes its own swaps to
@@ -28,6 +28,15 @@ set register_target [setting TOP_CLOCK_LATE_TARGET 505.0]
 set register_floor [setting TOP_CLOCK_LATE_FLOOR 460.0]
 set tile_target [setting TOP_TILE_CLOCK_TARGET 245.0]
 set tile_floor [setting TOP_TILE_CLOCK_FLOOR 245.0]
+# Run r35 (commit fc02647, from an empty build) left 31 registers after 505 ps: 17 bits of beat_q behind
+# u_beat_gate.u_icg_copy2 at up to 518.5 ps, with the gate, the buffer after it and its leaf buffer already SLVT,
+# and the next cell up a leaf driver of 22 leaves that are on time. The earliest registers of the engine sit in
+# the tiles about 188 ps after the tile's clock pin, and the H-tree's centre branches (tiles 4 to 11) reached
+# their pins at 229.2 to 234.9 ps against 241.2 to 243.6 ps for the outer ones: registers 417.4 to 518.5 ps in
+# r35's flat timing, a skew of 101.1 ps against 100 ps. Centre branches whose every tile pin is before the early
+# bound are slowed one step (LVT to RVT, same footprint), so long as no pin below passes the tile target; this
+# lifts the engine's earliest registers and narrows the tile pins' spread.
+set tile_early [setting TOP_TILE_CLOCK_EARLY 238.0]
 set rounds [setting TOP_CLOCK_SKEW_ROUNDS 4]
 
 # Mean clock arrival of a pin in ps
@@ -218,6 +227,76 @@ proc speed_late_sinks { sink_kind target floor rounds } {
   }
 }
 
+proc rvt_twin { inst } {
+  set master [$inst getMaster]
+  if { ![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base] } {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  if { $twin == "NULL" || $twin == "" } {
+    return ""
+  }
+  if { [$twin getWidth] != [$master getWidth] } {
+    error "[$twin getName] and [$master getName] differ in width"
+  }
+  return $twin
+}
+
+# Slow each branch whose every sink is a tile clock pin before the early bound, one step, from the pin upward
+# The lowest tree cell on the pin's path with an RVT twin is taken if no register lies below it and every tile
+# pin below it is early; the swap is undone if a pin below it then passes the target.
+proc slow_early_tiles { early target } {
+  global block parent swaps kind
+  set arrivals [sink_arrivals]
+  set tile_stats [cone_stats $arrivals tile $early]
+  set register_stats [cone_stats $arrivals register 0.0]
+  set chosen {}
+  set early_pins 0
+  dict for {key entry} $arrivals {
+    lassign $entry arrival name
+    if { [dict get $kind $key] != "tile" || $arrival >= $early } {
+      continue
+    }
+    incr early_pins
+    set cell [dict get $parent $key]
+    while { $cell != "" } {
+      lassign [dict get $tile_stats $cell] earliest count late_count
+      if { [dict exists $register_stats $cell] || $late_count > 0 } {
+        break
+      }
+      if { [rvt_twin [$block findInst $cell]] != "" } {
+        dict set chosen $cell $name
+        break
+      }
+      set cell [dict get $parent $cell]
+    }
+  }
+  set slowed {}
+  dict for {cell name} $chosen {
+    set inst [$block findInst $cell]
+    set master [$inst getMaster]
+    set twin [rvt_twin $inst]
+    $inst swapMaster $twin
+    lappend slowed [list $cell $master $twin $name]
+  }
+  set arrivals [sink_arrivals]
+  set tile_stats [cone_stats $arrivals tile $target]
+  set kept 0
+  foreach entry $slowed {
+    lassign $entry cell master twin name
+    lassign [dict get $tile_stats $cell] earliest count late_count
+    if { $late_count > 0 } {
+      [$block findInst $cell] swapMaster $master
+      puts [format "  %-60s %s kept: a tile pin below would pass %.1f ps" $cell [$master getName] $target]
+      continue
+    }
+    incr kept
+    dict set swaps $cell [$twin getName]
+    puts [format "  %-60s %s -> %s (early sink %s)" $cell [$master getName] [$twin getName] $name]
+  }
+  puts [format "Early tiles: %d clock pins before %.1f ps, %d branches to RVT" $early_pins $early $kept]
+}
+
 walk_tree $block
 puts [format "Clock tree: %d tree cells, %d sinks" [llength $tree_cells] [dict size $kind]]
 set swaps [dict create]
@@ -226,13 +305,15 @@ set before_registers [spread $arrivals register]
 set before_tiles [spread $arrivals tile]
 speed_late_sinks register $register_target $register_floor $rounds
 speed_late_sinks tile $tile_target $tile_floor $rounds
+slow_early_tiles $tile_early $tile_target
 set arrivals [sink_arrivals]
 set after_registers [spread $arrivals register]
 set after_tiles [spread $arrivals tile]
 
 set channel [open $build_dir/reports/top_clock_skew.rpt w]
 foreach out [list stdout $channel] {
-  puts $out [format "Clock skew ECO at SS: %d tree cells swapped to SLVT" [dict size $swaps]]
+  puts $out [format "Clock skew ECO at SS: %d tree cells swapped (late ones to SLVT, early tile branches to RVT)" \
+    [dict size $swaps]]
   puts $out [format "  top registers   %5d, %6.1f to %6.1f ps before, %6.1f to %6.1f ps after (target %.1f ps)" \
     [lindex $before_registers 0] {*}[lrange $before_registers 1 2] {*}[lrange $after_registers 1 2] $register_target]
   puts $out [format "  tile clock pins %5d, %6.1f to %6.1f ps before, %6.1f to %6.1f ps after (target %.1f ps)" \
