@@ -11,12 +11,11 @@ on the east edge, both on ``clk`` at 1.0 GHz. The register port is on the
 north edge on ``reg_clk`` at 200 MHz. The clock, the resets, the test
 controls and 115 scan chains are on the south edge.
 
-The engine is not signed off, and release 1.0 is not yet made. Run r32
-built both levels from an empty build at commit 714f542: the tile passes
-its whole sign-off, and the top's sign-off fails one slew item by 9.9 ps
-besides the open parasitics check, as Open items below explains. Every
-figure in this guide names the run that measured it, and
-``runs/runs.csv`` lists the runs.
+This guide is for release 1.0, commit 975b68f, which run r36 built from
+an empty build with ``make signoff``. The tile passes its whole sign-off,
+and the top's sign-off is open on the parasitics 'tool:' row alone, as Open
+items below explains. Every figure in this guide names the run that
+measured it, and ``runs/runs.csv`` lists the runs.
 
 Views
 =====
@@ -85,7 +84,7 @@ The views come from the databases of a complete build in the same
 checkout. Build both levels and their sign-off with ``make signoff``, which
 takes hours, then gather the views with the run's name::
 
-    make handoff RUN=r32
+    make handoff RUN=r36
 
 The target reruns no stage of either level's flow. It writes the top's
 abstract and its timing models, one corner in each OpenROAD session, and
@@ -103,7 +102,7 @@ Outline and placement
    * - Item
      - Value
    * - Die
-     - 520.56 by 224.64 um, 116,938.6 um\ :sup:`2` (run r32)
+     - 520.56 by 224.64 um, 116,938.6 um\ :sup:`2` (run r36)
    * - Origin
      - lower left corner, on a corner of the chip's 50 um bump cell
    * - Orientation
@@ -130,7 +129,7 @@ Pins
 
 Every signal pin is a 0.024 by 0.084 um shape at the die edge. The pins of
 one interface are grouped as the table gives, read from the final DEF of
-run r32.
+run r36.
 
 .. list-table:: Pin placement
    :header-rows: 1
@@ -235,7 +234,7 @@ IR budget
 Static IR drop is limited to 3% per rail for the engine, shared as 2% for
 the top and 1% for the tile, because the two levels' drops add.
 
-.. list-table:: Static IR drop (run r32)
+.. list-table:: Static IR drop (run r36)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -244,22 +243,22 @@ the top and 1% for the tile, because the two levels' drops add.
      - VSS
      - Limit
    * - ``ipe_tile``
-     - 0.319%
+     - 0.308%
      - 0.297%
      - 1%
    * - ``ipe_top``
-     - 0.716%
-     - 1.846%
+     - 0.700%
+     - 1.849%
      - 2%
    * - Sum
-     - 1.035%
-     - 2.144%
+     - 1.008%
+     - 2.146%
      - 3%
 
 The top's analysis takes ideal supplies at the 330 VDD and 240 VSS feed
 points under the pads, so the drop in the bumps, the package and the chip
 above M9 is not part of these figures. The engine's power in its sign-off is
-167.8 mW at TT on the bench's workload (run r32), with each tile counted at
+167.8 mW at TT on the bench's workload (run r36), with each tile counted at
 its own sign-off figure of 8.0 mW and the SRAMs at 6 mW and 4 mW.
 
 Clocks
@@ -282,35 +281,35 @@ has no path between them to time.
      - FF
      - Run
    * - ``clk``, the top's 10,249 registers
-     - 426.9 to 519.7, mean 467.1
-     - 264.9 to 328.6, mean 291.4
-     - r32
+     - 425.3 to 517.5, mean 470.4
+     - 264.8 to 344.3, mean 294.0
+     - r36
    * - ``clk``, the three SRAMs
-     - 457.1 to 492.1
-     - 283.6 to 310.8
-     - r32
+     - 465.3 to 503.5
+     - 289.9 to 318.4
+     - r36
    * - ``clk``, the 16 tile clock pins
-     - 230.8 to 244.9
-     - 160.8 to 175.9
-     - r32
+     - 230.7 to 240.4
+     - 157.8 to 165.4
+     - r36
    * - ``clk``, inside a tile, after its clock pin
-     - 198.0 to 232.9
-     - 117.9 to 143.1
-     - r32
+     - 199.0 to 224.8
+     - 119.0 to 135.9
+     - r36
    * - ``clk``, latest register of the engine
-     - 519.7
-     - 328.6
-     - r32
+     - 517.5
+     - 344.3
+     - r36
    * - ``reg_clk``, its 26 registers
-     - 42.0 to 44.5, mean 43.3
-     - 25.0 to 27.1, mean 26.0
-     - r32
+     - 41.9 to 45.1, mean 43.6
+     - 24.8 to 27.4, mean 26.2
+     - r36
 
 The arrivals are the mean of the early and the late arrival. Those of the
-top's registers and SRAMs come from the routed top of run r32 timed with
+top's registers and SRAMs come from the routed top of run r36 timed with
 the tile's views and sign-off's extraction at that corner, one corner a
 session (a probe script outside the repository); those of the tile clock
-pins and the latest register from the flat timing of r32
+pins and the latest register from the flat timing of r36
 (``make flat-timing``); those inside a tile from the tile alone.
 
 .. list-table:: Skew
@@ -324,36 +323,36 @@ pins and the latest register from the flat timing of r32
      - Run
    * - Across the engine, every ``clk`` register
      - 100 ps
-     - 101.6 ps, a miss
-     - 63.7 ps
-     - r32
+     - 98.2 ps
+     - 79.5 ps
+     - r36
    * - Inside a tile
      - 80 ps
-     - 34.9 ps
-     - 25.2 ps
-     - r32
+     - 25.8 ps
+     - 16.9 ps
+     - r36
    * - Clock pins of chain neighbours
      - 20 ps
-     - 8.9 ps
-     - 9.6 ps
-     - r32
+     - 6.6 ps
+     - 5.2 ps
+     - r36
    * - The top's port registers around their mean, sign-off's bar
      - 50 ps
-     - 38.8 ps
-     - 26.1 ps
-     - r32
+     - 43.4 ps
+     - 32.4 ps
+     - r36
 
 What the chip must match
 ------------------------
 
 The top's SDC refers every port budget to the clock edge at the engine's
 registers rather than at its clock pin. The reference is the register
-whose arrival is nearest the mean of the top's registers, 467.1 ps after
-the ``clk`` pin at SS and 291.4 ps at FF (run r32). Balance the chip's clock tree so
+whose arrival is nearest the mean of the top's registers, 470.4 ps after
+the ``clk`` pin at SS and 294.0 ps at FF (run r36). Balance the chip's clock tree so
 that its own market-data and implied-book registers see their edge at that
 time, which means the engine's ``clk`` pin is a sink with that insertion
 delay. If you balance the ``clk`` pin itself against your registers, the
-engine's outputs lose about 467 ps at SS of their 450 and 500 ps budgets.
+engine's outputs lose about 470 ps at SS of their 450 and 500 ps budgets.
 The register port follows the same rule with ``reg_clk``, whose insertion
 of about 43 ps at SS is small against its 2.0 ns budget.
 
@@ -471,7 +470,7 @@ Scan and test
 Scan is full, with 115 chains that never mix clocks. Each chain has its own
 pair of ports.
 
-.. list-table:: Scan chains (run r32)
+.. list-table:: Scan chains (run r36)
    :header-rows: 1
    :widths: 30 12 12 20 26
 
@@ -504,7 +503,7 @@ length inverts from end to end. Take the length and the inversion of each
 chain from the tables that the flow writes, ``flow/ipe_tile/scan_chains.tsv``
 for the tile's chains and ``flow/ipe_top/scan_chains.tsv`` for the top's.
 ``make scan-flush-top`` shifted 1,903 cycles through all 115 chains of the
-final netlist with no error (run r32).
+final netlist with no error (run r36).
 
 Estimates
 =========
@@ -520,7 +519,7 @@ treat them as estimates:
 - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and the tiles' pins and extracts no device. It takes the
   SRAMs as their LEF pins.
-- The DRC deck runs on 244 of the top's 1,219 windows (run r32).
+- The DRC deck runs on 244 of the top's 1,219 windows (run r36).
 - The top's timing models are written from the top with the tile's
   models. They have not been compared with flat timing.
 
@@ -529,7 +528,7 @@ Open items
 
 The project lists every open sign-off item in ``signoff/pending`` with its
 figure and cause, and the README's status lists the other misses and known
-weaknesses. At run r32 they are these:
+weaknesses. At run r36 they are these:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -545,24 +544,15 @@ weaknesses. At run r32 they are these:
      - ``make check-physical-top`` finds every hop abutting pin to pin on
        one net, and ``scripts/abutted_nets.tcl`` proves each wireless net
        a hop and gives flat timing a parasitic section for it.
-   * - Top sign-off, electrical
-     - One buffer at the end of the 170 um net from ``header_q[31]``
-       reaches 329.9 ps at SS against 320 ps (run r32).
-     - Commit a362e9e's timing ECO swaps the net's driver to SLVT: 297.5
-       ps on a copy of r32's top (run r33).
-   * - Flat timing, skew across the engine
-     - 101.6 ps at SS against 100 ps, from three registers behind a copy of
-       the beat clock gate (run r32).
-     - Commit a362e9e's clock ECO speeds the gate's leaf buffer: 98.8 ps
-       on a copy of r32's top (run r33).
    * - The tiles' control and scan inputs
-     - Edges of up to 780 ps at SS at the tile pins (``scan_en``,
-       ``test_mode``, ``ctl_start``, ``rst_n``) in run r32, which sign-off
-       does not judge, since the tile's views set no input limit.
-     - Commit 134eacd's global route stage holds them to 320 ps: at most
-       272.8 ps on the placement estimate (run r34, not routed).
+     - Sign-off does not judge the edges at the tile pins, since the
+       tile's views set no input limit. The global route stage's repair
+       holds them to 320 ps.
+     - A probe script outside the repository read them on the routed top
+       of run r36 with sign-off's SS extraction: worst 192.5 ps, at
+       ``g_tile[7].u_tile/ctl_sweeps[0]``.
 
-In run r32 the tile models agree with flat timing within 6.3 ps on all
+In run r36 the tile models agree with flat timing within 6.2 ps on all
 27,778 tile port checks, since every tile pin of the U-turn has a top
 buffer beside it.
 

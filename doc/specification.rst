@@ -19,6 +19,9 @@ You set the strip length with the parameter ``MONTHS``. It is 16 as built,
 it must be even because the tiles stand in two rows, and 12 or 14 are
 accepted. Every figure below is given for 16 and scales with it.
 
+Release 1.0 is commit 975b68f. Its build and sign-off is run r36, one
+``make signoff`` from an empty build (``runs/r35_release_1_0.rst``).
+
 .. list-table:: Names
    :header-rows: 1
    :widths: 40 60
@@ -56,14 +59,14 @@ accepted. Every figure below is given for 16 and scales with it.
      - r09
    * - ``ipe_tile`` routed
      - 3,309.75 um\ :sup:`2` of cells, 67.2% of the core, 4,054 of
-       them hold buffers
-     - r25, and the same in r32
+       them hold buffers (3,309.95 um\ :sup:`2` and 4,054 in r36)
+     - r25, r36
    * - ``ipe_top`` synthesis, without its tiles
      - 44,543 cells
-     - r23, and the same in r32
+     - r23, and the same in r36
    * - ``ipe_top`` die
      - 520.56 by 224.64 um, channel 8.64 um drawn and 7.56 um measured
-     - r13 (die), r22 (channel), and the same in r32
+     - r13 (die), r22 (channel), and the same in r36
 
 The requirements ask for about 382,000 placed cells. A tile places at about
 22,000 cells with its taps and the top at about 45,500, so 16 tiles give
@@ -960,31 +963,32 @@ Clock
      - Measured
    * - Tile insertion delay, clock pin to flop
      - at most 350 ps, planned 250 ps
-     - 198.0 to 232.9 ps at SS, 117.9 to 143.1 ps at FF (r32, the tile
+     - 199.0 to 224.8 ps at SS, 119.0 to 135.9 ps at FF (r36, the tile
        alone, routed and extracted)
    * - Top root to a tile clock pin
      - at most 595 ps less the latest tile insertion less 30 ps, which
-       is 342.7 ps at SS and 426.8 ps at FF in r32
-     - up to 244.9 ps at SS and 175.9 ps at FF (r32)
+       is 350.1 ps at SS and 434.0 ps at FF in r36
+     - up to 240.4 ps at SS and 165.4 ps at FF (r36)
    * - Top root to any flop, through a tile
      - at most 595 ps
-     - 519.7 ps at SS, 328.6 ps at FF (r32)
+     - 517.5 ps at SS, 344.3 ps at FF (r36)
    * - Skew inside a tile
      - 80 ps
-     - 34.9 ps at SS, 25.2 ps at FF (r32)
+     - 25.8 ps at SS, 16.9 ps at FF (r36)
    * - Skew across the top
      - 100 ps
-     - 101.6 ps at SS, a miss, and 63.7 ps at FF (r32); 98.8 ps at SS
-       with the clock ECO of commit a362e9e on r32's routed top (r33)
+     - 98.2 ps at SS and 79.5 ps at FF (r36); 101.1 ps at SS, a miss,
+       in r35 (commit fc02647), before the clock ECO slowed the early tile
+       branches
    * - Clock-pin arrival of chain neighbours, tiles 7 and 8 included
      - within 20 ps
-     - 8.9 ps at SS, 9.6 ps at FF (r32)
+     - 6.6 ps at SS, 5.2 ps at FF (r36)
    * - Lane skew group (lane registers and every register feeding a lane
        multiplexer)
      - within 10 ps
-     - 8.6 ps at SS, 6.4 ps at FF (r32)
+     - 8.9 ps at SS, 5.9 ps at FF (r36)
 
-The figures of r32 come from flat timing of the routed engine, which times
+The figures of r36 come from flat timing of the routed engine, which times
 every register of ``clk`` in both levels with the extracted parasitics.
 The tile's figures come from its own extraction after the hold ECO.
 
@@ -996,14 +1000,14 @@ Flat timing measures all three over every register. A tile's clock pin is
 therefore budgeted at 595 ps less the latest insertion at that corner, less
 a margin of 30 ps, and chain neighbours stay within 20 ps. Flat timing takes
 the insertion as the latest register arrival inside any tile less that
-tile's pin arrival, which is 222.3 ps at SS and 138.2 ps at FF in r32. The
-budget is then 595 - 222.3 - 30 = 342.7 ps at SS and 595 - 138.2 - 30 =
-426.8 ps at FF. The tile alone, timed from an ideal clock edge at its pin,
-gives 232.9 ps and 143.1 ps, which would set the budget 11 ps and 5 ps
+tile's pin arrival, which is 214.9 ps at SS and 131.0 ps at FF in r36. The
+budget is then 595 - 214.9 - 30 = 350.1 ps at SS and 595 - 131.0 - 30 =
+434.0 ps at FF. The tile alone, timed from an ideal clock edge at its pin,
+gives 224.8 ps and 135.9 ps, which would set the budget 10 ps and 5 ps
 lower. The budget follows the tile, so a tile rebuilt with a later latest
-insertion lowers it. In r32 every tile pin is at least 97 ps inside it, and
-the skew across the top, which r32 misses by 1.6 ps at SS, is the figure
-that binds the tree.
+insertion lowers it. In r36 every tile pin is at least 109 ps inside it, and
+the skew across the top, 98.2 ps at SS in r36 and 101.1 ps in r35, is the
+figure that binds the tree.
 
 The tree builder drives the registers behind each late clock gate of the
 output stage from the gate's root net, which carries a double-spacing rule.
@@ -1054,8 +1058,8 @@ The terms are:
 The tile's budgets allow 15 ps for ``d_ocv``, which is 5% of 300 ps of
 unshared clock path at FF on the two sides together. The flat hold run
 checks the real latencies on every hop, the U-turn and the chain ends
-included. In r32 it gives +95.1 ps on the hops, +165.6 ps at the U-turn and
-+32.3 ps at the chain ends, at FF.
+included. In r36 it gives +100.4 ps on the hops, +164.6 ps at the U-turn and
++16.6 ps at the chain ends, at FF.
 
 Tile ports
 ----------
@@ -1102,7 +1106,7 @@ t_mux``, which the output minimum only holds at or above 0 ps. The tile's
 hold repair therefore builds the whole 53 ps and the hold time into
 ``t_in`` with hold buffers, although in the engine every hop also has the
 neighbour's clock-to-output and lane multiplexer, and flat hold on the hops
-is +95.1 ps at FF (run r32). The hold buffers are the repair's ``hold``
+is +100.4 ps at FF (run r36). The hold buffers are the repair's ``hold``
 instances (BUFx2 in RVT, 0.0729 um\ :sup:`2` each). On the routed tile of
 run r25 each chain of them was followed back to its source and on to its
 endpoints:
@@ -1188,13 +1192,14 @@ most 35% of each level's cells, with LVT for flops and clock buffers and RVT
 for recovery. The ECO stages on the routed databases depart from that on a
 few cells, since a threshold-voltage swap keeps every wire: at the top, the
 driver of a clock pin whose slew passes 57 ps at TT, the clock cells over
-late registers and late tiles (24 in run r32, 25 with the clock gates'
-leaf buffers in run r33), and the driver of each net with a standard-cell
-input over 300 ps at SS (two in run r33) go to SLVT; in the tile, the leaf buffers at the two ends of the lane skew group
+late registers and late tiles (22 in run r36), and the driver of each net
+with a standard-cell input over 300 ps at SS (one in run r36) go to SLVT,
+and the H-tree's branch buffers over early tiles go to RVT (four in run
+r36); in the tile, the leaf buffers at the two ends of the lane skew group
 go to SLVT or RVT (five in run r24), and the hold ECO moves flops on short
 paths to RVT.
 
-.. list-table:: Static IR drop (run r32, sign-off's ir at each level and
+.. list-table:: Static IR drop (run r36, sign-off's ir at each level and
    their sum from ``make check-physical``)
    :header-rows: 1
    :widths: 25 25 25 25
@@ -1208,11 +1213,11 @@ paths to RVT.
      - 0.297%
      - 1%
    * - ``ipe_top``
-     - 0.716%
+     - 0.712%
      - 1.846%
      - 2%
    * - Sum
-     - 1.035%
+     - 1.030%
      - 2.144%
      - 3%
 

@@ -46,3 +46,7 @@ r32,2026-12-25,714f542 (make signoff from an empty build),ipe_tile,whole sign-of
 r32,2026-12-25,714f542 (make signoff from an empty build),ipe_top,routed and final in 2 h 50 min with sign-off and checks; sign-off FAIL on one slew pin (329.9 ps at SS); flat skew 101.6 ps at SS (a miss); model against flat and scan flush pass,+0.0267,0.000,+0.0022 FF,0,0,7815,,r31_release_1_0.rst
 r33,2026-12-25,a362e9e (make ipe_top-final on a copy of r32's build; timing ECO onward),ipe_top,routed and final; sign-off's electrical slack and clocks checks alone pass (worst slew 297.5 ps at SS); flat timing in func passes at SS (skew 98.8 ps) and FF,+0.0272,0.000,+0.0022 FF,,,,,r31_release_1_0.rst
 r34,2026-12-25,134eacd (make ipe_top-grt on a copy of r32's build),ipe_top,global route stage only; tile input pins over 224 ps at the placement estimate 6 (r32 35); repair pass 1 +17.7 ps; not routed,+0.0177,,,,,,,r31_release_1_0.rst
+r35,2026-12-25,fc02647 (make signoff from an empty build),ipe_tile,whole sign-off (SIGNOFF PASS),+0.0094,0.000,+0.0061 FF,,0,3310,,r35_release_1_0.rst
+r35,2026-12-25,fc02647 (make signoff from an empty build),ipe_top,routed and final in 2 h 31 min with sign-off and checks; sign-off OPEN on the parasitics tool row alone; flat skew 101.1 ps at SS (a miss); model against flat and scan flush pass,+0.0223,0.000,+0.0024 FF,0,0,7819,,r35_release_1_0.rst
+r36,2026-12-25,975b68f (make signoff from an empty build; release 1.0),ipe_tile,whole sign-off (SIGNOFF PASS),+0.0073,0.000,+0.0060 FF,,0,3310,,r35_release_1_0.rst
+r36,2026-12-25,975b68f (make signoff from an empty build; release 1.0),ipe_top,routed and final in 2 h 40 min with sign-off and checks; sign-off OPEN on the parasitics tool row alone; flat timing passes (skew 98.2 ps at SS); model against flat and scan flush pass,+0.0188,0.000,+0.0029 FF,0,0,7823,,r35_release_1_0.rst
