@@ -73,7 +73,9 @@ other runs name their commit. SS is the slow corner and FF the fast one.
 ## Status
 
 Run r36 signs off the engine as the specification asks. Its `make signoff`
-from an empty build at commit 975b68f took 2 h 40 min on this machine. The
+from an empty build at commit 975b68f took 2 h 40 min on this machine; it
+started 2 h 25 min into its session, after run r35, and ended 5 h 05 min
+into it. The
 tile passes its whole sign-off; the top's sign-off passes 28 checks and is
 OPEN on the parasitics 'tool:' row alone. The project's own checks pass on
 the same build: flat timing in func and shift at SS and FF, the tile models
