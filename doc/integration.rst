@@ -12,9 +12,9 @@ north edge on ``reg_clk`` at 200 MHz. The clock, the resets, the test
 controls and 115 scan chains are on the south edge.
 
 This guide is for release 1.0, commit 975b68f, which run r36 built from
-an empty build with ``make signoff``. The tile passes its whole sign-off,
-and the top's sign-off is open on the parasitics 'tool:' row alone, as Open
-items below explains. Every figure in this guide names the run that
+an empty build with ``make signoff``. The tile passes its whole sign-off.
+The top's sign-off is SIGNOFF OPEN on the parasitics 'tool:' row alone, so
+the top is not signed off; Open items below explains. Every figure in this guide names the run that
 measured it, and ``runs/runs.csv`` lists the runs.
 
 Views

@@ -72,12 +72,12 @@ other runs name their commit. SS is the slow corner and FF the fast one.
 
 ## Status
 
-Run r36 signs off the engine as the specification asks. Its `make signoff`
-from an empty build at commit 975b68f took 2 h 40 min on this machine; it
-started 2 h 25 min into its session, after run r35, and ended 5 h 05 min
-into it. The
-tile passes its whole sign-off; the top's sign-off passes 28 checks and is
-OPEN on the parasitics 'tool:' row alone. The project's own checks pass on
+Only the tile is signed off: run r36 gives it SIGNOFF PASS. The top's
+sign-off is SIGNOFF OPEN, which is not signed off: 28 checks pass and the
+parasitics check is open on its 'tool:' row alone, which is what release 1.0
+asks for. Its `make signoff` from an empty build at commit 975b68f took 2 h
+40 min on this machine; it started 2 h 25 min into its session, after run
+r35, and ended 5 h 05 min into it. The project's own checks pass on
 the same build: flat timing in func and shift at SS and FF, the tile models
 within 10 ps of flat timing on all 27,778 tile port checks, the scan flush
 at both levels and the physical checks; the four-state check runs in CI.
