@@ -60,6 +60,7 @@ module ipe_pair_buffer #(
   assign lookup_ready = |(lookup_match & entry_valid & entry_ready);
 
   // Pick the first free entry
+  // With every entry valid, no entry is free and free_match is zero.
   logic [INDEX_WIDTH-1:0] free_index;
 
   always_comb begin
@@ -70,7 +71,7 @@ module ipe_pair_buffer #(
       end
     end
     for (int i = 0; i < ENTRIES; i++) begin
-      free_match[i] = free_index == INDEX_WIDTH'(i);
+      free_match[i] = ~entry_valid[i] & (free_index == INDEX_WIDTH'(i));
     end
   end
 
@@ -147,8 +148,8 @@ module ipe_pair_buffer #(
   end
 
   // Store the quote
-  // The free entry takes every staged quote, so that its data enables do not
-  // wait for the allocation decision.
+  // The free entry, if there is one, takes every staged quote, so that its
+  // data enables do not wait for the allocation decision.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst) begin

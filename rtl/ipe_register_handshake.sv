@@ -18,8 +18,8 @@ module ipe_register_handshake (
 );
 
   // Synchronize the request level
-  // This synchronizer is left out of the core reset because the acknowledge
-  // must follow the true request level while the core is in reset.
+  // This synchronizer is left out of the core reset, so that an acknowledge
+  // can fall with its request while the core is in reset.
   logic request;
 
   ipe_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_request_sync (
@@ -33,6 +33,9 @@ module ipe_register_handshake (
   // A request that falls while its access is in progress was withdrawn by a
   // register reset, so it completes without an acknowledge to avoid
   // acknowledging a later request that the core has not performed.
+  // The core reset raises no acknowledge: it keeps one already raised for a
+  // performed access until its request falls, and drops an access in progress,
+  // so that a request waiting or in progress is performed after the reset.
   logic busy;
   logic withdrawn;
   logic begin_access;
@@ -41,7 +44,7 @@ module ipe_register_handshake (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge_level <= request;
+      acknowledge_level <= acknowledge_level & request;
       busy              <= 1'b0;
       withdrawn         <= 1'b0;
       access_start      <= 1'b0;
@@ -75,8 +78,8 @@ module ipe_register_handshake (
   end
 
   // Hold the read data
-  // No reset, so a read acknowledged across a core reset returns the data of
-  // the last read that the core performed.
+  // No reset, so a read acknowledged during a core reset, which the core
+  // performed before it, keeps its data.
   always_ff @(posedge clk) begin
     if (~rst & busy & access_done & ~access_write) begin
       read_data_held <= access_read_data;

@@ -503,6 +503,7 @@ module ipe_update_sequencer #(
   assign port_free      = ~issue_valid & ~read_issue & ~claim_valid[1];
   // Copy every staged quote into the free entry, which is unused until an
   // allocation marks it valid, so the copy need not wait for the decision.
+  // While the buffer is full there is no free entry and nothing is copied.
   assign buffer_capture = stage_valid;
 
   // Keep the staged matches that are still unread
