@@ -11,10 +11,11 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# Hold scan and test on
-# scan_en is held high so that every scan flop shifts, and test_mode is held high so that every clock gate passes the clock.
+# Hold scan on
+# scan_en is held high so that every scan flop shifts. test_mode opens every clock gate in shift, but OpenSTA passes
+# no clock edge through an ICG whose SE is held at 1, which would leave every register behind a gate untimed. It is
+# left free instead, so the gates pass the clock and its path to their SE pins is timed with the tester's budget.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Port drivers and loads
 # Each input is driven by a BUFx4 and each output drives 5 fF, as the specification's limits give.
