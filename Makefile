@@ -46,6 +46,8 @@ mutants:
 ipe_tile-gates: $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/settings.tcl
 	INPUT_DB=$(TILE_BUILD)/3_place.odb FLOW_SETTINGS=$(TILE_BUILD)/settings.tcl SDC_FILE=constraints/ipe_tile/func.sdc \
 	openroad -exit -no_init -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/gates.log flow/scripts/gates.tcl
+	INPUT_DB=$(TILE_BUILD)/3_place.odb FLOW_SETTINGS=$(TILE_BUILD)/settings.tcl SDC_FILE=constraints/ipe_tile/shift.sdc \
+	openroad -exit -no_init -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/gates_shift.log flow/scripts/gates.tcl
 
 # Landing checks
 ci:

@@ -777,8 +777,13 @@ Clocks, scan and test
 Every register runs on ``clk`` or ``reg_clk``. Clock gating is used
 throughout, with the kit's integrated gate behind a wrapper whose test
 enable is driven by ``test_mode``, so every gate is on in ``shift``. In
-``shift`` the scan enable and test mode are held at 1 by case analysis and
-in ``func`` at 0.
+``func`` the scan enable and test mode are held at 0 by case analysis. In
+``shift`` the scan enable is held at 1, and test mode is left free with the
+tester's port budget, because the timer passes no clock edge through a gate
+whose test enable is held at 1. Every register is then clocked in both
+modes, and the flow's gates (``make ipe_tile-gates``) and ``make
+flat-timing`` fail on a register without a clock edge or an unconstrained
+endpoint.
 
 The top's ``clk`` tree starts at the ``clk`` pin on the south edge and
 reaches the clock pins of row 0 through the south strip and those of row 1,

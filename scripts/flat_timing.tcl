@@ -1,6 +1,7 @@
 # Flat timing of the engine
 
 source [file join [file dirname [file normalize [info script]]] flat_common.tcl]
+source [file join [file dirname [file normalize [info script]]] untimed.tcl]
 
 set tile_netlist [setting TILE_NETLIST build/ipe_tile/views/ipe_tile.v]
 set tile_spef [setting TILE_SPEF build/ipe_tile/extract/ipe_tile_$corner.spef]
@@ -252,6 +253,24 @@ foreach check {setup hold} delay {max min} {
   }
 }
 note "slack found ([elapsed])"
+
+# Find registers without a clock edge and unconstrained endpoints
+# Slack counts only what is timed, so a register that the clock does not reach leaves no mark in it.
+set findings [untimed_findings]
+set untimed_file [open $out_dir/untimed.txt w]
+foreach finding $findings {
+  puts $untimed_file $finding
+}
+close $untimed_file
+foreach finding [lrange $findings 0 9] {
+  note "  $finding"
+}
+figure flat_untimed_${corner}_$mode [llength $findings]
+if { [llength $findings] } {
+  miss "[llength $findings] registers without a clock edge or unconstrained endpoints in $mode at $corner_tag\
+ (list in $out_dir/untimed.txt)"
+}
+note "untimed registers and endpoints checked ([elapsed])"
 
 # Keep a few worst paths for the record
 puts $report ""

@@ -92,16 +92,24 @@ def flat_settings(out, corner="ff", top="top_clean", tile_spef=CASE / "ipe_tile.
     }
 
 
-def write_view(out, corner):
-    """Write the small tile's latest and earliest Liberty views at one corner, as the flow names them."""
-    script = out / f"view_{corner}.tcl"
+def liberty_commands(corner):
+    """Read every ASAP7 cell library of one corner, as the flow names them."""
     tag = corner.upper()
     nldm = Path(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
+    if not nldm.is_dir():
+        pytest.fail(f"no ASAP7 platform under {FLOW_HOME}")
     lines = []
     for vt in ("L", "R", "SL"):
         for group, date in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120")):
             lines.append(f"read_liberty {nldm}/asap7sc7p5t_{group}_{vt}VT_{tag}_nldm_{date}.lib.gz")
         lines.append(f"read_liberty {nldm}/asap7sc7p5t_SEQ_{vt}VT_{tag}_nldm_220123.lib")
+    return lines
+
+
+def write_view(out, corner):
+    """Write the small tile's latest and earliest Liberty views at one corner, as the flow names them."""
+    script = out / f"view_{corner}.tcl"
+    lines = liberty_commands(corner)
     lines += [
         f"read_verilog {CASE / 'ipe_tile.v'}",
         "link_design ipe_tile",
@@ -495,3 +503,16 @@ def test_port_budgets_leave_tile_registers_out(tmp_path):
     code, output = run_sta(MODEL, model, tmp_path / "model.log")
     assert code == 0, output
     assert "MODEL VS FLAT PASS" in output
+
+
+def test_unclocked_tile_register_fails(tmp_path):
+    # Cut the clock inside one tile, so that its registers see no edge
+    sdc = tmp_path / "case_cut_clock.sdc"
+    sdc.write_text((CASE / "case.sdc").read_text() + "\nset_disable_timing [get_cells {g_tile[2].u_tile/clock_buffer}]\n")
+    settings = flat_settings(tmp_path)
+    settings["FLAT_SDC"] = sdc
+    code, output = run_sta(FLAT, settings, tmp_path / "flat.log")
+    assert code == 1, output
+    assert re.search(r"^  unclocked register: g_tile\[2\]\.u_tile/\S+/CLK has no rise arrival", output, re.MULTILINE), output
+    assert re.search(r"^MISS \d+ registers without a clock edge or unconstrained endpoints in func at FF", output,
+                     re.MULTILINE), output

@@ -24,13 +24,19 @@ foreach line [split $sdc_messages "\n"] {
 source $SET_RC_TCL
 estimate_parasitics -placement
 
-# Find unconstrained endpoints
-with_output_to_variable setup_messages { check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -generated_clocks -loops }
+# Find clocks and input delays missing
+with_output_to_variable setup_messages { check_setup -verbose -no_clock -no_input_delay -multiple_clock -generated_clocks -loops }
 puts $setup_messages
 foreach line [split $setup_messages "\n"] {
   if {[regexp {(?i)warning|error|unconstrained|unclocked|no clock|no input delay} $line]} {
     lappend failures "timing setup: [string trim $line]"
   }
+}
+
+# Find registers without a clock edge and unconstrained endpoints
+source [file join [file dirname [file normalize [info script]]] .. .. scripts untimed.tcl]
+foreach finding [untimed_findings] {
+  lappend failures "timing setup: $finding"
 }
 
 # Check that every cell and macro is legally placed
