@@ -421,8 +421,9 @@ Resets
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer in its own domain, and every other register resets
 synchronously, so keep both clocks running while a reset is low. The
-resets need no order. You can assert and release either one alone or both
-together, at any time.
+resets need no order, and you can assert and release either one alone or
+both together in mid-traffic. Hold ``rst_n`` low for at least three
+``clk`` cycles and ``reg_rst_n`` for at least three ``reg_clk`` cycles.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -439,8 +440,9 @@ together, at any time.
      - Recompute 1 starts by itself, and ``md_ready`` rises in its cycle
        1 at the earliest.
    * - ``reg_rst_n``
-     - the port takes no request, and ``reg_ack`` is low from the next
-       ``reg_clk`` cycle. The core keeps running.
+     - the port takes no request from the cycle the synchronizer
+       asserts, and ``reg_ack`` is low from the next ``reg_clk`` cycle.
+       The core keeps running.
      - a request is taken from the third ``reg_clk`` cycle at the earliest
 
 A four-state simulation (``make four-state``, run in CI) holds both resets

@@ -460,13 +460,15 @@ parts of the same window.
 Resets
 ======
 
-Each reset pin passes through a two-flop synchronizer in its own domain. A
-reset takes effect in the cycle in which its synchronizer output asserts.
-For the core reset, ``md_ready`` and ``ib_valid`` fall in that cycle, and
-the core logic is reset from the next cycle by registers that copy the
-synchronizer's output. For the register reset, the port takes no request
-from that cycle, and ``reg_ack`` is low from the next ``reg_clk`` cycle. The
-specification lists what each reset clears (Resets).
+Each reset pin passes through a two-flop synchronizer in its own domain.
+Hold ``rst_n`` low for at least three ``clk`` cycles and ``reg_rst_n`` for at
+least three ``reg_clk`` cycles. A reset takes effect in the cycle in which
+its synchronizer output asserts. For the core reset, ``md_ready`` and
+``ib_valid`` fall in that cycle, and the core logic is reset from the next
+cycle by registers that copy the synchronizer's output. For the register
+reset, the port takes no request from that cycle, and ``reg_ack`` is low
+from the next ``reg_clk`` cycle. The specification lists what each reset
+clears (Resets).
 
 .. list-table:: Core reset alone
    :header-rows: 1
@@ -507,7 +509,11 @@ specification lists what each reset clears (Resets).
        sees no acknowledge. The core performs the access at most once if it
        had already seen the request, then returns its acknowledge level to
        0.
-   * - Request raised while the register reset is asserted
+   * - Request raised in the first two ``reg_clk`` cycles after
+       ``reg_rst_n`` falls
+     - can still be taken before the reset takes effect. It is then
+       performed once, without an acknowledge.
+   * - Request raised after the register reset has taken effect
      - not taken
    * - Market data, implied book and recomputes
      - continue unchanged, and the registers keep their values
@@ -584,7 +590,7 @@ Where requests meet
    * - Register read or write raised while the core is in reset
      - acknowledged without being performed (see Resets)
    * - Register request raised while the register reset is asserted
-     - not taken (see Resets)
+     - not taken once the reset has taken effect (see Resets)
 
 Tile
 ====
