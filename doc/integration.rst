@@ -435,8 +435,8 @@ both together in mid-traffic. Hold ``rst_n`` low for at least three
    * - ``rst_n``
      - ``md_ready`` and ``ib_valid`` fall in the cycle the synchronizer
        asserts. The core is reset from the next cycle and the tiles a
-       cycle later. The register port keeps running and acknowledges
-       requests without performing them.
+       cycle later. The register port keeps running, and an access that
+       the core has not yet performed waits for the end of the reset.
      - Recompute 1 starts by itself, and ``md_ready`` rises in its cycle
        1 at the earliest.
    * - ``reg_rst_n``

@@ -485,15 +485,13 @@ clears (Resets).
        partly sent is abandoned. The first burst after the reset is
        recompute 1.
    * - Register access performed before the reset took effect
-     - completes at the host with ``reg_ack``. Its effect and read data
-       stand, although the reset then returns the registers to their reset
-       values.
-   * - Register access not yet performed
-     - completes at the host with ``reg_ack`` and is dropped. A write is
-       lost, and a read returns the held read data of the last read that
-       the core performed.
-   * - Register access raised while the core is in reset
-     - acknowledged without being performed, as above
+     - completes at the host with ``reg_ack``, which stays high until the
+       host drops ``reg_req``. Its effect and read data stand, although the
+       reset then returns the registers to their reset values.
+   * - Register access taken but not yet performed when the reset takes
+       effect, or raised while the core is in reset
+     - ``reg_ack`` stays low while the core is in reset. Once the core has
+       left reset, the access is performed once and then acknowledged.
    * - Register port
      - keeps running, and no access is ever performed twice or without a
        request
@@ -588,7 +586,8 @@ Where requests meet
        been written back
      - sends the buffered quote
    * - Register read or write raised while the core is in reset
-     - acknowledged without being performed (see Resets)
+     - performed once after the core has left reset, then acknowledged
+       (see Resets)
    * - Register request raised while the register reset is asserted
      - not taken once the reset has taken effect (see Resets)
 

@@ -760,9 +760,11 @@ timeline exists.
 
 The register reset returns the register side of the crossing to idle. The
 core keeps running, and market data and bursts continue. The core reset
-leaves the register side running, and the crossing acknowledges requests
-without performing them while the core is in reset. Neither reset alone
-produces a repeated or a phantom transfer.
+leaves the register side running, and the crossing raises no acknowledge
+while the core is in reset. An access that the core has not performed when
+the reset takes effect waits, and is performed once after the reset and
+then acknowledged. Neither reset alone produces a repeated or a phantom
+transfer.
 
 A four-state simulation in Icarus (``make four-state``, run in CI) holds both
 resets with every data input unknown, releases them, and checks that
