@@ -296,8 +296,7 @@ A quote that is accepted is written to the edge table, one SRAM word for
 each canonical pair at address 16a + b, with a valid bit in flops beside it,
 unless it has to wait in the pair buffer (see below). The update sequencer
 then sends each pair of the cut down the update lane, reading the word from
-the edge table as it goes. Repeated quotes on one pair therefore cost one
-send.
+the edge table as it goes.
 
 Sending in slot s means that the lane-end register drives tile 0's update
 input in cycle s. Tile t holds the update in its lane register in cycle s +
@@ -414,7 +413,7 @@ running recompute and moves up to 6 as its end approaches. Slots 0 to 2 are
 never reserved, and slots 38 and 39 lie in no window because the latest
 deadline is 37. With n = 2 a recompute has 40 slots, and after removing
 slots 0, 1, 2, 38 and 39 and the slots 7, 15, 23 and 31, at most 31
-distinct pairs can be sent for one cut.
+sends can be reserved for one cut.
 
 The sequencer pipeline
 ----------------------
@@ -505,16 +504,26 @@ write-back, and the write of a decided beat. A lane read is never delayed.
 ``md_ready`` is high only when the promised port cycle is free, so the
 engine takes one beat per cycle while the port is free.
 
-A lane read costs one port cycle for each distinct pair of a cut, and a
-coalesced quote costs none. With n = 2 and no register reads, in steady
-state the beats taken in one 40-cycle recompute plus the distinct pairs sent
-in it are therefore at most 40. The rate depends on the traffic:
+Every send costs one port cycle for its lane read, and a coalesced quote
+costs none. A quote coalesces only with an unread reservation, so a quote
+that arrives after its pair's lane read takes a new slot in the same
+timeline, and a pair quoted throughout a recompute is sent several times.
+No requirement sets the rate. With n = 2 and no register reads it depends
+on the traffic:
 
+- One pair quoted in every cycle, for example (9, 14), is sent four times
+  in one timeline, in slots 10, 16, 21 and 26. The quote after the last of
+  these lane reads finds no slot and closes the cut, and the quotes after
+  it coalesce into the next timeline. The four lane reads take four port
+  cycles and no beat is decided in cycle 0, so the engine takes
+  40 - 4 - 1 = 35 beats in each recompute.
+- Two or three pairs quoted in every cycle give about 28 beats in each
+  recompute.
+- With ``MONTHS`` = 12, whose two-sweep recompute lasts 30 cycles, one
+  pair gives 27 beats and six pairs about 19.
 - Traffic that quotes a new pair in every beat costs two port cycles a
-  beat, so 20 beats are taken in each recompute and the 31-slot bound is
-  never reached.
-- Traffic that repeats p pairs approaches 40 - p beats in each recompute,
-  close to one beat per cycle.
+  beat and gives at most 20 beats in each recompute (19.6 measured), so the
+  31-slot bound is never reached.
 - Traffic that crowds one part of the strip is bounded by its windows. The
   20 front-month spreads (0, 8 to 15), (1, 10 to 15), (2, 12 to 15) and
   (3, 14 to 15) all have windows inside slots 22 to 37, where 14 slots can
