@@ -411,7 +411,8 @@ still waits in the pair buffer. The word is bits [121:0] of the canonical
 beat, with bits [127:122] zero. A read of a pair with a buffered quote
 returns that quote with valid 1. Otherwise the valid bit is set by the
 first write of the pair to the edge table and cleared by the core reset. A
-word with a greater than b is never written and reads valid 0.
+word with a greater than b is never written and reads valid 0. Parts 0 to 3
+of a word whose valid bit is 0 are undefined.
 
 An ``EDGE`` part-0 read is granted the edge-table port at most 7 core cycles
 after its request reaches the port, because lane reads come first and every
@@ -447,6 +448,7 @@ that month's implied bid or offer in that recompute.
      - implied price, zero if absent
 
 Unused month fields are zero, and months[M - 1] is the outright source.
+The word of an absent side is zero.
 The words of a recompute are all written before the last beat of its burst
 enters the output stage. Once you have seen a burst's last beat, its 32
 path words can be read until recompute number + 16 overwrites them.
