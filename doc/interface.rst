@@ -165,8 +165,9 @@ core reset is number 1, and the count is 32 bits wide and wraps. A beat
 that fails the range check (specification, Price range) is taken, uses its
 number, changes nothing and is counted in ``REJECTED``.
 
-A beat taken in cycle t is decided in cycle t + 2 and written to the edge
-table in cycle t + 3 (specification, The sequencer pipeline). ``md_ready``
+A beat taken in cycle t is decided in cycle t + 2 at the earliest and
+written to the edge table in the cycle after its decision (specification,
+The sequencer pipeline). ``md_ready``
 is low:
 
 - from the cycle in which the core reset takes effect until recompute 1

@@ -433,7 +433,10 @@ A beat goes through the sequencer in four steps.
        up in both timelines and the pair buffer
    * - t + 2
      - it is decided: reservation, coalescing, pair buffer, or the closing
-       of the cut
+       of the cut. A beat that cannot be decided in cycle t + 2 is decided
+       in the first later cycle in which the decision stage is free and,
+       for a write, the next port cycle is free. The beats behind it follow
+       in order.
    * - t + 3
      - its quote is written to the edge table, in its port cycle
 
