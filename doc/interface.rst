@@ -128,7 +128,8 @@ Market data
 ===========
 
 A beat is taken in a ``clk`` cycle in which ``md_valid`` and ``md_ready``
-are both high. Each beat holds one quote.
+are both high. An offered beat must hold, with its data, until it is taken.
+Each beat carries one quote.
 
 .. list-table:: Market-data beat
    :header-rows: 1
@@ -189,7 +190,8 @@ Implied book
 ============
 
 A beat leaves in a ``clk`` cycle in which ``ib_valid`` and ``ib_ready`` are
-both high. Each recompute sends one burst, a header beat followed by 16
+both high. An offered beat holds, with its data, until it is taken. Each
+recompute sends one burst, a header beat followed by 16
 month beats in ascending month order. Bursts leave in recompute order, and
 the recompute numbers run 1, 2, 3 and on after every core reset.
 
