@@ -342,8 +342,10 @@ register below is on ``clk`` and is reset by the core reset only.
 The counters are 32 bits wide and wrap. Each counter steps one cycle later
 than its event inside the core (a beat taken for ``TAKEN``, a rejected beat
 decided for ``REJECTED``), so a read performed in the same or the next core
-cycle may not count it yet. A read of the ``EDGE`` window sees every beat
-decided before its port cycle.
+cycle may not count it yet. ``RECOMPUTES`` and ``LAST_CUT`` step at the end
+of the recompute's cycle 1, and a read performed from its cycle 2 sees the
+new values. A read of the ``EDGE`` window sees every beat decided before its
+port cycle.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
