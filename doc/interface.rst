@@ -168,8 +168,7 @@ number, changes nothing and is counted in ``REJECTED``.
 
 A beat taken in cycle t is decided in cycle t + 2 at the earliest and
 written to the edge table in the cycle after its decision (specification,
-The sequencer pipeline). ``md_ready``
-is low:
+The sequencer pipeline). ``md_ready`` is low:
 
 - from the cycle in which the core reset takes effect until recompute 1
   has passed its cycle 0 after it,
@@ -191,9 +190,9 @@ Implied book
 
 A beat leaves in a ``clk`` cycle in which ``ib_valid`` and ``ib_ready`` are
 both high. An offered beat holds, with its data, until it is taken. Each
-recompute sends one burst, a header beat followed by 16
-month beats in ascending month order. Bursts leave in recompute order, and
-the recompute numbers run 1, 2, 3 and on after every core reset.
+recompute sends one burst, a header beat followed by 16 month beats in
+ascending month order. Bursts leave in recompute order, and the recompute
+numbers run 1, 2, 3 and on after every core reset.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -453,10 +452,10 @@ that month's implied bid or offer in that recompute.
      - implied price, zero if absent
 
 Unused month fields are zero, and months[M - 1] is the outright source.
-The word of an absent side is zero.
-The words of a recompute are all written before the last beat of its burst
-enters the output stage. Once you have seen a burst's last beat, its 32
-path words can be read until recompute number + 16 overwrites them.
+The word of an absent side is zero. The words of a recompute are all
+written before the last beat of its burst enters the output stage. Once you
+have seen a burst's last beat, its 32 path words can be read until
+recompute number + 16 overwrites them.
 
 Each window has its own capture register. A read of part 0 reads the
 memory word (and for the edge table its valid bit) and captures it whole.
