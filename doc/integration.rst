@@ -421,8 +421,9 @@ Resets
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer in its own domain, and every other register resets
 synchronously, so keep both clocks running while a reset is low. The
-resets need no order. You can assert and release either one alone or both
-together, at any time.
+resets need no order, and you can assert and release either one alone or
+both together in mid-traffic. Hold ``rst_n`` low for at least three
+``clk`` cycles and ``reg_rst_n`` for at least three ``reg_clk`` cycles.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -434,13 +435,14 @@ together, at any time.
    * - ``rst_n``
      - ``md_ready`` and ``ib_valid`` fall in the cycle the synchronizer
        asserts. The core is reset from the next cycle and the tiles a
-       cycle later. The register port keeps running and acknowledges
-       requests without performing them.
+       cycle later. The register port keeps running, and an access that
+       the core has not yet performed waits for the end of the reset.
      - Recompute 1 starts by itself, and ``md_ready`` rises in its cycle
        1 at the earliest.
    * - ``reg_rst_n``
-     - the port takes no request, and ``reg_ack`` is low from the next
-       ``reg_clk`` cycle. The core keeps running.
+     - the port takes no request from the cycle the synchronizer
+       asserts, and ``reg_ack`` is low from the next ``reg_clk`` cycle.
+       The core keeps running.
      - a request is taken from the third ``reg_clk`` cycle at the earliest
 
 A four-state simulation (``make four-state``, run in CI) holds both resets

@@ -128,7 +128,8 @@ Market data
 ===========
 
 A beat is taken in a ``clk`` cycle in which ``md_valid`` and ``md_ready``
-are both high. Each beat holds one quote.
+are both high. An offered beat must hold, with its data, until it is taken.
+Each beat carries one quote.
 
 .. list-table:: Market-data beat
    :header-rows: 1
@@ -165,9 +166,9 @@ core reset is number 1, and the count is 32 bits wide and wraps. A beat
 that fails the range check (specification, Price range) is taken, uses its
 number, changes nothing and is counted in ``REJECTED``.
 
-A beat taken in cycle t is decided in cycle t + 2 and written to the edge
-table in cycle t + 3 (specification, The sequencer pipeline). ``md_ready``
-is low:
+A beat taken in cycle t is decided in cycle t + 2 at the earliest and
+written to the edge table in the cycle after its decision (specification,
+The sequencer pipeline). ``md_ready`` is low:
 
 - from the cycle in which the core reset takes effect until recompute 1
   has passed its cycle 0 after it,
@@ -188,9 +189,10 @@ Implied book
 ============
 
 A beat leaves in a ``clk`` cycle in which ``ib_valid`` and ``ib_ready`` are
-both high. Each recompute sends one burst, a header beat followed by 16
-month beats in ascending month order. Bursts leave in recompute order, and
-the recompute numbers run 1, 2, 3 and on after every core reset.
+both high. An offered beat holds, with its data, until it is taken. Each
+recompute sends one burst, a header beat followed by 16 month beats in
+ascending month order. Bursts leave in recompute order, and the recompute
+numbers run 1, 2, 3 and on after every core reset.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -339,8 +341,10 @@ register below is on ``clk`` and is reset by the core reset only.
 The counters are 32 bits wide and wrap. Each counter steps one cycle later
 than its event inside the core (a beat taken for ``TAKEN``, a rejected beat
 decided for ``REJECTED``), so a read performed in the same or the next core
-cycle may not count it yet. A read of the ``EDGE`` window sees every beat
-decided before its port cycle.
+cycle may not count it yet. ``RECOMPUTES`` and ``LAST_CUT`` step at the end
+of the recompute's cycle 1, and a read performed from its cycle 2 sees the
+new values. A read of the ``EDGE`` window sees every beat decided before its
+port cycle.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -411,7 +415,8 @@ still waits in the pair buffer. The word is bits [121:0] of the canonical
 beat, with bits [127:122] zero. A read of a pair with a buffered quote
 returns that quote with valid 1. Otherwise the valid bit is set by the
 first write of the pair to the edge table and cleared by the core reset. A
-word with a greater than b is never written and reads valid 0.
+word with a greater than b is never written and reads valid 0. Parts 0 to 3
+of a word whose valid bit is 0 are undefined.
 
 An ``EDGE`` part-0 read is granted the edge-table port at most 7 core cycles
 after its request reaches the port, because lane reads come first and every
@@ -447,9 +452,10 @@ that month's implied bid or offer in that recompute.
      - implied price, zero if absent
 
 Unused month fields are zero, and months[M - 1] is the outright source.
-The words of a recompute are all written before the last beat of its burst
-enters the output stage. Once you have seen a burst's last beat, its 32
-path words can be read until recompute number + 16 overwrites them.
+The word of an absent side is zero. The words of a recompute are all
+written before the last beat of its burst enters the output stage. Once you
+have seen a burst's last beat, its 32 path words can be read until
+recompute number + 16 overwrites them.
 
 Each window has its own capture register. A read of part 0 reads the
 memory word (and for the edge table its valid bit) and captures it whole.
@@ -460,13 +466,15 @@ parts of the same window.
 Resets
 ======
 
-Each reset pin passes through a two-flop synchronizer in its own domain. A
-reset takes effect in the cycle in which its synchronizer output asserts.
-For the core reset, ``md_ready`` and ``ib_valid`` fall in that cycle, and
-the core logic is reset from the next cycle by registers that copy the
-synchronizer's output. For the register reset, the port takes no request
-from that cycle, and ``reg_ack`` is low from the next ``reg_clk`` cycle. The
-specification lists what each reset clears (Resets).
+Each reset pin passes through a two-flop synchronizer in its own domain.
+Hold ``rst_n`` low for at least three ``clk`` cycles and ``reg_rst_n`` for at
+least three ``reg_clk`` cycles. A reset takes effect in the cycle in which
+its synchronizer output asserts. For the core reset, ``md_ready`` and
+``ib_valid`` fall in that cycle, and the core logic is reset from the next
+cycle by registers that copy the synchronizer's output. For the register
+reset, the port takes no request from that cycle, and ``reg_ack`` is low
+from the next ``reg_clk`` cycle. The specification lists what each reset
+clears (Resets).
 
 .. list-table:: Core reset alone
    :header-rows: 1
@@ -483,15 +491,13 @@ specification lists what each reset clears (Resets).
        partly sent is abandoned. The first burst after the reset is
        recompute 1.
    * - Register access performed before the reset took effect
-     - completes at the host with ``reg_ack``. Its effect and read data
-       stand, although the reset then returns the registers to their reset
-       values.
-   * - Register access not yet performed
-     - completes at the host with ``reg_ack`` and is dropped. A write is
-       lost, and a read returns the held read data of the last read that
-       the core performed.
-   * - Register access raised while the core is in reset
-     - acknowledged without being performed, as above
+     - completes at the host with ``reg_ack``, which stays high until the
+       host drops ``reg_req``. Its effect and read data stand, although the
+       reset then returns the registers to their reset values.
+   * - Register access taken but not yet performed when the reset takes
+       effect, or raised while the core is in reset
+     - ``reg_ack`` stays low while the core is in reset. Once the core has
+       left reset, the access is performed once and then acknowledged.
    * - Register port
      - keeps running, and no access is ever performed twice or without a
        request
@@ -507,7 +513,11 @@ specification lists what each reset clears (Resets).
        sees no acknowledge. The core performs the access at most once if it
        had already seen the request, then returns its acknowledge level to
        0.
-   * - Request raised while the register reset is asserted
+   * - Request raised in the first two ``reg_clk`` cycles after
+       ``reg_rst_n`` falls
+     - can still be taken before the reset takes effect. It is then
+       performed once, without an acknowledge.
+   * - Request raised after the register reset has taken effect
      - not taken
    * - Market data, implied book and recomputes
      - continue unchanged, and the registers keep their values
@@ -582,9 +592,10 @@ Where requests meet
        been written back
      - sends the buffered quote
    * - Register read or write raised while the core is in reset
-     - acknowledged without being performed (see Resets)
+     - performed once after the core has left reset, then acknowledged
+       (see Resets)
    * - Register request raised while the register reset is asserted
-     - not taken (see Resets)
+     - not taken once the reset has taken effect (see Resets)
 
 Tile
 ====
