@@ -525,8 +525,8 @@ on the traffic:
 - With ``MONTHS`` = 12, whose two-sweep recompute lasts 30 cycles, one
   pair gives 27 beats and six pairs about 19.
 - Traffic that quotes a new pair in every beat costs two port cycles a
-  beat and gives at most 20 beats in each recompute (19.6 measured), so the
-  31-slot bound is never reached.
+  beat and gives at most 20 beats in each recompute, so the 31-slot bound
+  is never reached.
 - Traffic that crowds one part of the strip is bounded by its windows. The
   20 front-month spreads (0, 8 to 15), (1, 10 to 15), (2, 12 to 15) and
   (3, 14 to 15) all have windows inside slots 22 to 37, where 14 slots can
