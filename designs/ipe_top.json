@@ -74,7 +74,7 @@
       "+test=reg_reset",
       "+test=backpressure",
       "+test=windows",
-      "+test=pair_buffer",
+      "+test=pair_buffer,pair_buffer_full",
       "+test=workload"
     ]
   },

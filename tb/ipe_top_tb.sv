@@ -1977,6 +1977,105 @@ module ipe_top_tb;
     check_counters();
   endtask
 
+  // Front-month spreads that book slots 22 to 37 of one timeline, then (2,12), which finds no slot there
+  localparam int FRONT_A [15] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 2};
+  localparam int FRONT_B [15] = '{8, 9, 10, 11, 12, 13, 14, 15, 10, 11, 12, 13, 14, 15, 12};
+
+  // Wait for the next header and return its cycle, with market data idle so that the next beat queued is
+  // offered the given number of cycles after it
+  task automatic idle_after_header(int offset, output longint header);
+    int headers;
+    headers = header_cycles.size();
+    while (header_cycles.size() == headers)
+      @(posedge clk);
+    header = header_cycles[headers];
+    send_idle(offset - int'(cycle - header) - 2);
+  endtask
+
+  // Return the longest run of offered cycles with md_ready low that starts within three cycles of the given
+  // cycle, until the driver's queue is empty
+  task automatic measure_stall(longint from, output int longest);
+    int run;
+    run = 0;
+    longest = 0;
+    while (md_queue.size() > 0 || md_valid) begin
+      @(posedge clk);
+      if (md_valid && !md_ready)
+        run++;
+      else
+        run = 0;
+      if (run > longest && cycle - run + 1 <= from + 3)
+        longest = run;
+    end
+  endtask
+
+  task automatic test_pair_buffer_full();
+    longint header;
+    int first;
+    int stall;
+    bit ninth;
+    string last_name;
+    logic [127:0] second_word[8];
+    logic [127:0] last_word;
+    $display("pair_buffer_full: quotes on a full pair buffer, a ninth pair and a replacement");
+    for (int m = 0; m < MONTHS; m++)
+      send_quote(m, m, 1, 10000, 40, 1, 10100, 40);
+    quiesce();
+
+    // Start the front spreads at five phases for each kind of last quote. With the first beat taken 33 to
+    // 37 cycles after a header, the 14 spreads miss the running timeline and book slots 22 to 37 of the
+    // next one, and (2,12) closes the cut after that timeline has begun.
+    for (int round = 0; round < 10; round++) begin
+      ninth = round < 5;
+      last_name = ninth ? "ninth pair (1,10)" : "second quote on (0,12)";
+      idle_after_header(33 + round % 5, header);
+      first = taken_count();
+      for (int i = 0; i < 15; i++)
+        send_quote(FRONT_A[i], FRONT_B[i], 1, -30 + i, 10 + i, 1, 30 - i, 10 + i);
+
+      // Quote (0,8) to (0,15) again into entries 0 to 7, with (0,8) the best leg for months 0 and 8
+      for (int b = 8; b < 16; b++) begin
+        second_word[b - 8] = (b == 8) ? quote_word(0, 8, 1, 60 + round, 30, 1, 70 + round, 30)
+                                      : quote_word(0, b, 1, -10 - b - round, 20, 1, 10 + b + round, 20);
+        send(second_word[b - 8]);
+      end
+
+      // Offer the ninth pair or a second quote on (0,12), then outrights behind it
+      last_word = quote_word(ninth ? 1 : 0, ninth ? 10 : 12, 1, 5 + round, 25, 1, 15 + round, 25);
+      send(last_word);
+      if (!ninth)
+        second_word[4] = last_word;
+      for (int m = 0; m < 6; m++)
+        send_quote(m, m, 1, 10000, 40, 1, 10100, 40);
+
+      // Check the phase and the stall behind the last quote
+      while (taken_count() < first + 24)
+        @(posedge clk);
+      if (taken_cycle[first] != header + 33 + round % 5)
+        fail($sformatf("first front spread taken %0d cycles after the header, expected %0d",
+                       taken_cycle[first] - header, 33 + round % 5));
+      measure_stall(taken_cycle[first + 23], stall);
+      $display("[%0d] %s: md_ready low for %0d cycles after it is taken", cycle, last_name, stall);
+
+      // The buffer is full until a write-back after the lane read of (0,8) in port cycle 20, and the closed
+      // cut's lane reads take every port cycle from 22 to 35 but 29, so no beat can be promised a port
+      // cycle for at least 12 cycles while the ninth pair waits.
+      if (ninth && stall < 12)
+        fail($sformatf("md_ready low for only %0d cycles while the ninth pair waits for an entry", stall));
+
+      // Compare the buffered pairs with their latest quotes once every cut holds them
+      quiesce();
+      if (ninth) begin
+        expect_edge(0, 8, 1, second_word[0]);
+        expect_edge(1, 10, 1, last_word);
+      end else begin
+        for (int b = 8; b < 16; b++)
+          expect_edge(0, b, 1, second_word[b - 8]);
+      end
+    end
+    check_counters();
+  endtask
+
   task automatic test_workload();
     int bursts;
     int first;
@@ -2027,6 +2126,7 @@ module ipe_top_tb;
       "backpressure": test_backpressure();
       "windows": test_windows();
       "pair_buffer": test_pair_buffer();
+      "pair_buffer_full": test_pair_buffer_full();
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", name));
     endcase
