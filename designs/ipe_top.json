@@ -70,7 +70,7 @@
       "+test=far_pair",
       "+test=front_burst",
       "+test=repeat_pair",
-      "+test=core_reset",
+      "+test=core_reset,reset_register_access",
       "+test=reg_reset",
       "+test=backpressure",
       "+test=windows",

@@ -781,6 +781,7 @@ module ipe_top_tb;
   int reg_reset_edges = 0;
   int reg_since_release = 3;
   int last_ack_latency = 0;
+  longint last_ack_cycle = 0;
   logic [31:0] last_read_data = '0;
 
   always @(posedge reg_clk) begin
@@ -847,6 +848,7 @@ module ipe_top_tb;
         fail($sformatf("no reg_ack for the access to %04h after %0d reg_clk cycles", address, edges));
     end while (reg_ack !== 1'b1);
     result = reg_rdata;
+    last_ack_cycle = cycle;
     reg_req = 1'b0;
     reg_we = 1'(random32());
     reg_addr = 16'(random32());
@@ -1693,7 +1695,11 @@ module ipe_top_tb;
 
   task automatic test_core_reset();
     logic [31:0] data;
+    logic [31:0] expected;
     longint rise_cycle;
+    longint released;
+    bit late;
+    string when;
     $display("core_reset: core reset alone with register transfers in flight");
     traffic_avoid_pair = 16 * 7 + 9;
     send_quote(7, 9, 1, 11, 3, 1, 13, 4);
@@ -1707,22 +1713,28 @@ module ipe_top_tb;
       set_control(32'hD);
       expect_register(INFO, MONTHS, "INFO");
 
-      // A write in flight repeats the value that CONTROL holds, so only a late write shows after the reset
+      // A transfer acknowledged after the reset ends was performed after it, on the reset value of CONTROL
       start_background(write, CONTROL, 32'hD);
       wait_cycles(1 + 7 * (i % 6));
       core_reset_pulse(70);
+      released = cycle;
       wait_background();
-      if (!write && background_data !== 32'hD && background_data !== MONTHS)
-        fail($sformatf("read of CONTROL across a core reset returned %08h, expected 0000000d or the held %08h",
-                       background_data, MONTHS));
-      $display("[%0d] %s in flight across the core reset completed%s", cycle, write ? "write" : "read",
-               write ? "" : $sformatf(" with %08h", background_data));
+      late = last_ack_cycle >= released;
+      when = late ? "after" : "before the end of";
+      expected = late ? 32'h9 : 32'hD;
+      if (!write && background_data !== expected)
+        fail($sformatf("read of CONTROL acknowledged %s the core reset returned %08h, expected %08h", when,
+                       background_data, expected));
+      if (write && late)
+        note_control_write(32'hD);
+      $display("[%0d] %s of CONTROL in flight across the core reset acknowledged %s it, reg_rdata %08h", cycle,
+               access_kind(write), when, background_data);
       wait_core_reset_done();
       rise_cycle = cycle;
 
       // Access in the first cycle after the reset
       if (i % 2 == 0)
-        expect_register(CONTROL, 32'h9, "CONTROL after the core reset");
+        expect_register(CONTROL, (write && late) ? 32'hD : 32'h9, "CONTROL after the core reset");
       else
         set_control(32'h5);
       wait_bursts(2);
@@ -1743,20 +1755,107 @@ module ipe_top_tb;
       end
     end
 
-    // Accesses while the core is held in reset
-    expect_register(INFO, MONTHS, "INFO");
-    fork
-      core_reset_pulse(400);
-    join_none
-    wait_cycles(20);
-    expect_register(CONTROL, MONTHS, "held read data during the core reset");
-    reg_write(CONTROL, 32'h5);
-    if (!in_core_reset)
-      fail("core reset ended before the accesses made during it");
-    wait_core_reset_done();
-    expect_register(CONTROL, 32'h9, "CONTROL after a write during the core reset");
     wait_bursts(3);
     ib_mode = IB_HIGH;
+    quiesce();
+    check_counters();
+  endtask
+
+  function automatic string access_kind(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  // Fail on a reg_ack seen while the core reset pin is low or the core is still in reset, until the
+  // background access has completed
+  task automatic forbid_ack_in_core_reset(string what);
+    while (!background_done) begin
+      @(posedge reg_clk);
+      #1.0;
+      if (reg_ack === 1'b1 && (!rst_n || in_core_reset))
+        fail($sformatf("%s acknowledged while the core is in reset", what));
+    end
+  endtask
+
+  // Raise an access on the third clk edge after rst_n falls, with the core held in reset for the given cycles
+  task automatic access_in_core_reset(bit write, logic [15:0] address, logic [31:0] data, int cycles,
+                                      output logic [31:0] result);
+    fork
+      core_reset_pulse(cycles);
+    join_none
+    wait (rst_n === 1'b0);
+    repeat (3) @(posedge clk);
+    start_background(write, address, data);
+    forbid_ack_in_core_reset($sformatf("%s of %04h raised during the core reset", access_kind(write), address));
+    if (last_ack_cycle <= release_cycle)
+      fail($sformatf("access to %04h raised during the core reset completed before it ended", address));
+    result = background_data;
+    $display("[%0d] %s of %04h raised during the core reset acknowledged %0d cycles after it ended", cycle,
+             access_kind(write), address, last_ack_cycle - release_cycle);
+  endtask
+
+  // Let rst_n fall the given time before the reg_clk edge at which the port takes a request, so that the
+  // request is taken before the reset takes effect and reaches the core only after it has. The host drives
+  // reg_req 1 ns after a reg_clk edge, so the port takes it 4 ns later.
+  task automatic access_before_core_reset(bit write, logic [15:0] address, logic [31:0] data, real lead_ns,
+                                          int cycles);
+    start_background(write, address, data);
+    wait (reg_req === 1'b1);
+    #(4.0 - lead_ns);
+    rst_n = 1'b0;
+    $display("[%0d] core reset asserted %0.1f ns before the port takes the request", cycle, lead_ns);
+    fork
+      begin
+        repeat (cycles) @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n = 1'b1;
+        $display("[%0d] core reset released", cycle);
+      end
+    join_none
+    forbid_ack_in_core_reset($sformatf("%s of %04h taken as the core reset began", access_kind(write), address));
+    if (last_ack_cycle <= release_cycle)
+      fail($sformatf("access to %04h taken as the core reset began completed before it ended", address));
+    $display("[%0d] %s of %04h taken as the core reset began acknowledged %0d cycles after it ended", cycle,
+             access_kind(write), address, last_ack_cycle - release_cycle);
+  endtask
+
+  task automatic test_reset_register_access();
+    logic [31:0] data;
+    $display("reset_register_access: register accesses raised while the core is in reset");
+
+    // Write CONTROL during a long core reset
+    access_in_core_reset(1'b1, CONTROL, 32'h5, 400, data);
+    note_control_write(32'h5);
+    wait_core_reset_done();
+    expect_register(CONTROL, 32'h5, "CONTROL after a write raised during the core reset");
+    wait_bursts(3);
+
+    // Read INFO during a long core reset, after a read that leaves 9 on reg_rdata
+    set_control(32'h9);
+    expect_register(CONTROL, 32'h9, "CONTROL");
+    access_in_core_reset(1'b0, INFO, '0, 400, data);
+    if (data !== MONTHS)
+      fail($sformatf("read of INFO raised during the core reset returned %08h, expected %08h", data, MONTHS));
+    $display("[%0d] read of INFO raised during the core reset returned %08h", cycle, data);
+    wait_core_reset_done();
+    wait_bursts(2);
+
+    // Take a request as the reset begins, at four distances before the taking edge
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] value;
+      value = (i % 2) ? 32'hD : 32'h5;
+      access_before_core_reset(1'b1, CONTROL, value, 0.5 + i, 100);
+      note_control_write(value);
+      wait_core_reset_done();
+      expect_register(CONTROL, value, "CONTROL after a write taken as the core reset began");
+      expect_register(INFO, MONTHS, "INFO");
+      access_before_core_reset(1'b0, CONTROL, '0, 0.5 + i, 100);
+      if (background_data !== 32'h9)
+        fail($sformatf("read of CONTROL taken as the core reset began returned %08h, expected the reset value 00000009",
+                       background_data));
+      wait_core_reset_done();
+      wait_bursts(2);
+    end
+    set_control(32'h9);
     quiesce();
     check_counters();
   endtask
@@ -2122,6 +2221,7 @@ module ipe_top_tb;
       "front_burst": test_front_burst();
       "repeat_pair": test_repeat_pair();
       "core_reset": test_core_reset();
+      "reset_register_access": test_reset_register_access();
       "reg_reset": test_reg_reset();
       "backpressure": test_backpressure();
       "windows": test_windows();
