@@ -59,11 +59,11 @@
       "+test=far_pair",
       "+test=front_burst",
       "+test=repeat_pair",
-      "+test=core_reset",
+      "+test=core_reset,reset_register_access",
       "+test=reg_reset",
       "+test=backpressure",
       "+test=windows",
-      "+test=pair_buffer",
+      "+test=pair_buffer,pair_buffer_full",
       "+test=workload"
     ]
   },
