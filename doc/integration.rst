@@ -11,8 +11,8 @@ on the east edge, both on ``clk`` at 1.0 GHz. The register port is on the
 north edge on ``reg_clk`` at 200 MHz. The clock, the resets, the test
 controls and 115 scan chains are on the south edge.
 
-This guide is for release 1.0, commit 975b68f, which run r36 built from
-an empty build with ``make signoff``. The tile passes its whole sign-off.
+This guide is for release 1.1, which run r37 built from an empty build
+with ``make signoff`` (README, Release 1.1). The tile passes its whole sign-off.
 The top's sign-off is SIGNOFF OPEN on the parasitics 'tool:' row alone, so
 the top is not signed off; Open items below explains. Every figure in this guide names the run that
 measured it, and ``runs/runs.csv`` lists the runs.
@@ -84,7 +84,7 @@ The views come from the databases of a complete build in the same
 checkout. Build both levels and their sign-off with ``make signoff``, which
 takes hours, then gather the views with the run's name::
 
-    make handoff RUN=r36
+    make handoff RUN=r37
 
 The target reruns no stage of either level's flow. It writes the top's
 abstract and its timing models, one corner in each OpenROAD session, and
@@ -102,7 +102,7 @@ Outline and placement
    * - Item
      - Value
    * - Die
-     - 520.56 by 224.64 um, 116,938.6 um\ :sup:`2` (run r36)
+     - 520.56 by 224.64 um, 116,938.6 um\ :sup:`2` (run r37)
    * - Origin
      - lower left corner, on a corner of the chip's 50 um bump cell
    * - Orientation
@@ -129,7 +129,7 @@ Pins
 
 Every signal pin is a 0.024 by 0.084 um shape at the die edge. The pins of
 one interface are grouped as the table gives, read from the final DEF of
-run r36.
+run r36. The pin stage read the same inputs in run r37.
 
 .. list-table:: Pin placement
    :header-rows: 1
@@ -234,7 +234,7 @@ IR budget
 Static IR drop is limited to 3% per rail for the engine, shared as 2% for
 the top and 1% for the tile, because the two levels' drops add.
 
-.. list-table:: Static IR drop (run r36)
+.. list-table:: Static IR drop (run r37)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -243,22 +243,22 @@ the top and 1% for the tile, because the two levels' drops add.
      - VSS
      - Limit
    * - ``ipe_tile``
-     - 0.308%
+     - 0.319%
      - 0.297%
      - 1%
    * - ``ipe_top``
-     - 0.700%
-     - 1.849%
+     - 0.859%
+     - 1.845%
      - 2%
    * - Sum
-     - 1.008%
-     - 2.146%
+     - 1.178%
+     - 2.142%
      - 3%
 
 The top's analysis takes ideal supplies at the 330 VDD and 240 VSS feed
 points under the pads, so the drop in the bumps, the package and the chip
 above M9 is not part of these figures. The engine's power in its sign-off is
-167.8 mW at TT on the bench's workload (run r36), with each tile counted at
+167.9 mW at TT on the bench's workload (run r37), with each tile counted at
 its own sign-off figure of 8.0 mW and the SRAMs at 6 mW and 4 mW.
 
 Clocks
@@ -281,36 +281,37 @@ has no path between them to time.
      - FF
      - Run
    * - ``clk``, the top's 10,249 registers
-     - 425.3 to 517.5, mean 470.4
-     - 264.8 to 344.3, mean 294.0
-     - r36
+     - 422.2 to 507.0, mean 467.9
+     - 263.1 to 320.0, mean 292.3
+     - r37
    * - ``clk``, the three SRAMs
-     - 465.3 to 503.5
-     - 289.9 to 318.4
-     - r36
+     - 430.8 to 466.5
+     - 268.8 to 290.4
+     - r37
    * - ``clk``, the 16 tile clock pins
-     - 230.7 to 240.4
-     - 157.8 to 165.4
-     - r36
+     - 236.2 to 244.7
+     - 164.2 to 171.6
+     - r37
    * - ``clk``, inside a tile, after its clock pin
-     - 199.0 to 224.8
-     - 119.0 to 135.9
-     - r36
+     - 198.0 to 232.9
+     - 117.9 to 143.1
+     - r37
    * - ``clk``, latest register of the engine
-     - 517.5
-     - 344.3
-     - r36
+     - 507.0
+     - 320.0
+     - r37
    * - ``reg_clk``, its 26 registers
-     - 41.9 to 45.1, mean 43.6
-     - 24.8 to 27.4, mean 26.2
-     - r36
+     - 41.0 to 45.9, mean 44.1
+     - 24.4 to 28.0, mean 26.5
+     - r37
 
 The arrivals are the mean of the early and the late arrival. Those of the
-top's registers and SRAMs come from the routed top of run r36 timed with
+top's registers and SRAMs come from the routed top of run r37 timed with
 the tile's views and sign-off's extraction at that corner, one corner a
-session (a probe script outside the repository); those of the tile clock
-pins and the latest register from the flat timing of r36
-(``make flat-timing``); those inside a tile from the tile alone.
+session (a probe script outside the repository), and so do those of the
+tile clock pins, whose latest flat timing puts at 245.7 ps at SS and 173.1
+ps at FF. The latest register comes from the flat timing of r37
+(``make flat-timing``), and the arrivals inside a tile from the tile alone.
 
 .. list-table:: Skew
    :header-rows: 1
@@ -323,38 +324,38 @@ pins and the latest register from the flat timing of r36
      - Run
    * - Across the engine, every ``clk`` register
      - 100 ps
-     - 98.2 ps
-     - 79.5 ps
-     - r36
+     - 84.8 ps
+     - 56.8 ps
+     - r37
    * - Inside a tile
      - 80 ps
-     - 25.8 ps
-     - 16.9 ps
-     - r36
+     - 34.9 ps
+     - 25.2 ps
+     - r37
    * - Clock pins of chain neighbours
      - 20 ps
-     - 6.6 ps
-     - 5.2 ps
-     - r36
+     - 5.6 ps
+     - 5.9 ps
+     - r37
    * - The top's port registers around their mean, sign-off's bar
      - 50 ps
-     - 43.4 ps
-     - 32.4 ps
-     - r36
+     - 34.8 ps
+     - 21.8 ps
+     - r37
 
 What the chip must match
 ------------------------
 
 The top's SDC refers every port budget to the clock edge at the engine's
 registers rather than at its clock pin. The reference is the register
-whose arrival is nearest the mean of the top's registers, 470.4 ps after
-the ``clk`` pin at SS and 294.0 ps at FF (run r36). Balance the chip's clock tree so
+whose arrival is nearest the mean of the top's registers, 467.9 ps after
+the ``clk`` pin at SS and 292.3 ps at FF (run r37). Balance the chip's clock tree so
 that its own market-data and implied-book registers see their edge at that
 time, which means the engine's ``clk`` pin is a sink with that insertion
 delay. If you balance the ``clk`` pin itself against your registers, the
-engine's outputs lose about 470 ps at SS of their 450 and 500 ps budgets.
+engine's outputs lose about 468 ps at SS of their 450 and 500 ps budgets.
 The register port follows the same rule with ``reg_clk``, whose insertion
-of about 43 ps at SS is small against its 2.0 ns budget.
+of about 44 ps at SS is small against its 2.0 ns budget.
 
 The budgets assume that a BUFx4_ASAP7_75t_L drives every input and that
 every output drives 5 fF. The minimum external delay of every port is
@@ -472,7 +473,7 @@ Scan and test
 Scan is full, with 115 chains that never mix clocks. Each chain has its own
 pair of ports.
 
-.. list-table:: Scan chains (run r36)
+.. list-table:: Scan chains (run r37)
    :header-rows: 1
    :widths: 30 12 12 20 26
 
@@ -505,7 +506,7 @@ length inverts from end to end. Take the length and the inversion of each
 chain from the tables that the flow writes, ``flow/ipe_tile/scan_chains.tsv``
 for the tile's chains and ``flow/ipe_top/scan_chains.tsv`` for the top's.
 ``make scan-flush-top`` shifted 1,903 cycles through all 115 chains of the
-final netlist with no error (run r36).
+final netlist with no error (run r37).
 
 Estimates
 =========
@@ -521,7 +522,7 @@ treat them as estimates:
 - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and the tiles' pins and extracts no device. It takes the
   SRAMs as their LEF pins.
-- The DRC deck runs on 244 of the top's 1,219 windows (run r36).
+- The DRC deck runs on 244 of the top's 1,219 windows (run r37).
 - The top's timing models are written from the top with the tile's
   models. They have not been compared with flat timing.
 
@@ -530,7 +531,7 @@ Open items
 
 The project lists every open sign-off item in ``signoff/pending`` with its
 figure and cause, and the README's status lists the other misses and known
-weaknesses. At run r36 they are these:
+weaknesses. At run r37 they are these:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -551,13 +552,13 @@ weaknesses. At run r36 they are these:
        tile's views set no input limit. The global route stage's repair
        holds them to 320 ps.
      - A probe script outside the repository read them on the routed top
-       of run r36 with sign-off's SS extraction: worst 192.5 ps, at
-       ``g_tile[7].u_tile/ctl_sweeps[0]``.
+       of run r37 with sign-off's SS extraction: worst 183.1 ps, at
+       ``g_tile[7].u_tile/scan_en``.
 
-In run r36 the tile models agree with flat timing within 6.2 ps on all
+In run r37 the tile models agree with flat timing within 6.3 ps on all
 27,778 tile port checks, since every tile pin of the U-turn has a top
 buffer beside it.
 
 The lane inputs of every tile also carry about 2,100 hold buffers that
 flat timing shows the engine does not need. Their removal rebuilds both
-levels and is planned after release 1.0 (specification, Tile ports).
+levels and is not part of release 1.1 (specification, Tile ports).

@@ -19,8 +19,8 @@ You set the strip length with the parameter ``MONTHS``. It is 16 as built,
 it must be even because the tiles stand in two rows, and 12 or 14 are
 accepted. Every figure below is given for 16 and scales with it.
 
-Release 1.0 is commit 975b68f. Its build and sign-off is run r36, one
-``make signoff`` from an empty build (``runs/r35_release_1_0.rst``).
+Release 1.1 is built and signed off by run r37, one ``make signoff`` from
+an empty build (``runs/r37_issue25_rebuild.rst``).
 
 .. list-table:: Names
    :header-rows: 1
@@ -59,14 +59,14 @@ Release 1.0 is commit 975b68f. Its build and sign-off is run r36, one
      - r09
    * - ``ipe_tile`` routed
      - 3,309.75 um\ :sup:`2` of cells, 67.2% of the core, 4,054 of
-       them hold buffers (3,309.95 um\ :sup:`2` and 4,054 in r36)
-     - r25, r36
+       them hold buffers (3,309.75 um\ :sup:`2` and 4,054 in r37)
+     - r25, r37
    * - ``ipe_top`` synthesis, without its tiles
-     - 44,543 cells
-     - r23, and the same in r36
+     - 43,588 cells
+     - r37 (r23 to r36: 44,543)
    * - ``ipe_top`` die
      - 520.56 by 224.64 um, channel 8.64 um drawn and 7.56 um measured
-     - r13 (die), r22 (channel), and the same in r36
+     - r13 (die), r22 (channel), and the same in r37
 
 The requirements ask for about 382,000 placed cells. A tile places at about
 22,000 cells with its taps and the top at about 45,500, so 16 tiles give
@@ -982,32 +982,30 @@ Clock
      - Measured
    * - Tile insertion delay, clock pin to flop
      - at most 350 ps, planned 250 ps
-     - 199.0 to 224.8 ps at SS, 119.0 to 135.9 ps at FF (r36, the tile
+     - 198.0 to 232.9 ps at SS, 117.9 to 143.1 ps at FF (r37, the tile
        alone, routed and extracted)
    * - Top root to a tile clock pin
      - at most 595 ps less the latest tile insertion less 30 ps, which
-       is 350.1 ps at SS and 434.0 ps at FF in r36
-     - up to 240.4 ps at SS and 165.4 ps at FF (r36)
+       is 342.5 ps at SS and 426.7 ps at FF in r37
+     - up to 245.7 ps at SS and 173.1 ps at FF (r37)
    * - Top root to any flop, through a tile
      - at most 595 ps
-     - 517.5 ps at SS, 344.3 ps at FF (r36)
+     - 507.0 ps at SS, 320.0 ps at FF (r37)
    * - Skew inside a tile
      - 80 ps
-     - 25.8 ps at SS, 16.9 ps at FF (r36)
+     - 34.9 ps at SS, 25.2 ps at FF (r37)
    * - Skew across the top
      - 100 ps
-     - 98.2 ps at SS and 79.5 ps at FF (r36); 101.1 ps at SS, a miss,
-       in r35 (commit fc02647), before the clock ECO slowed the early tile
-       branches
+     - 84.8 ps at SS and 56.8 ps at FF (r37)
    * - Clock-pin arrival of chain neighbours, tiles 7 and 8 included
      - within 20 ps
-     - 6.6 ps at SS, 5.2 ps at FF (r36)
+     - 5.6 ps at SS, 5.9 ps at FF (r37)
    * - Lane skew group (lane registers and every register feeding a lane
        multiplexer)
      - within 10 ps
-     - 8.9 ps at SS, 5.9 ps at FF (r36)
+     - 8.6 ps at SS, 6.4 ps at FF (r37)
 
-The figures of r36 come from flat timing of the routed engine, which times
+The figures of r37 come from flat timing of the routed engine, which times
 every register of ``clk`` in both levels with the extracted parasitics.
 The tile's figures come from its own extraction after the hold ECO.
 
@@ -1019,13 +1017,13 @@ Flat timing measures all three over every register. A tile's clock pin is
 therefore budgeted at 595 ps less the latest insertion at that corner, less
 a margin of 30 ps, and chain neighbours stay within 20 ps. Flat timing takes
 the insertion as the latest register arrival inside any tile less that
-tile's pin arrival, which is 214.9 ps at SS and 131.0 ps at FF in r36. The
-budget is then 595 - 214.9 - 30 = 350.1 ps at SS and 595 - 131.0 - 30 =
-434.0 ps at FF. The tile alone, timed from an ideal clock edge at its pin,
-gives 224.8 ps and 135.9 ps, which would set the budget 10 ps and 5 ps
+tile's pin arrival, which is 222.5 ps at SS and 138.3 ps at FF in r37. The
+budget is then 595 - 222.5 - 30 = 342.5 ps at SS and 595 - 138.3 - 30 =
+426.7 ps at FF. The tile alone, timed from an ideal clock edge at its pin,
+gives 232.9 ps and 143.1 ps, which would set the budget about 10 ps
 lower. The budget follows the tile, so a tile rebuilt with a later latest
-insertion lowers it. In r36 every tile pin is at least 109 ps inside it, and
-the skew across the top, 98.2 ps at SS in r36 and 101.1 ps in r35, is the
+insertion lowers it. In r37 every tile pin is at least 96 ps inside it, and
+the skew across the top, 84.8 ps at SS in r37, is the
 figure that binds the tree.
 
 The tree builder drives the registers behind each late clock gate of the
@@ -1077,8 +1075,8 @@ The terms are:
 The tile's budgets allow 15 ps for ``d_ocv``, which is 5% of 300 ps of
 unshared clock path at FF on the two sides together. The flat hold run
 checks the real latencies on every hop, the U-turn and the chain ends
-included. In r36 it gives +100.4 ps on the hops, +164.6 ps at the U-turn and
-+16.6 ps at the chain ends, at FF.
+included. In r37 it gives +99.0 ps on the hops, +165.3 ps at the U-turn and
++19.5 ps at the chain ends, at FF.
 
 Tile ports
 ----------
@@ -1125,7 +1123,7 @@ t_mux``, which the output minimum only holds at or above 0 ps. The tile's
 hold repair therefore builds the whole 53 ps and the hold time into
 ``t_in`` with hold buffers, although in the engine every hop also has the
 neighbour's clock-to-output and lane multiplexer, and flat hold on the hops
-is +100.4 ps at FF (run r36). The hold buffers are the repair's ``hold``
+is +99.0 ps at FF (run r37). The hold buffers are the repair's ``hold``
 instances (BUFx2 in RVT, 0.0729 um\ :sup:`2` each). On the routed tile of
 run r25 each chain of them was followed back to its source and on to its
 endpoints:
@@ -1161,8 +1159,7 @@ and 33,536 in the engine.
 The fix is to count the neighbour's earliest output arrival, from the
 tile's min view at FF, in the lane inputs' minimum delay, which removes
 most of them. It rebuilds both levels and gains area and power only, so
-the plan leaves it until after release 1.0, and release 1.0 keeps the
-buffers.
+release 1.1 keeps the buffers.
 
 The control inputs come from top registers across up to about 400 um of the
 south or north strip. The top gets 500 ps to reach the farthest tile, and
@@ -1211,14 +1208,14 @@ most 35% of each level's cells, with LVT for flops and clock buffers and RVT
 for recovery. The ECO stages on the routed databases depart from that on a
 few cells, since a threshold-voltage swap keeps every wire: at the top, the
 driver of a clock pin whose slew passes 57 ps at TT, the clock cells over
-late registers and late tiles (22 in run r36), and the driver of each net
-with a standard-cell input over 300 ps at SS (one in run r36) go to SLVT,
-and the H-tree's branch buffers over early tiles go to RVT (four in run
-r36); in the tile, the leaf buffers at the two ends of the lane skew group
+late registers and late tiles (four in run r37), and the driver of each
+net with a standard-cell input over 300 ps at SS (none in run r37) go to
+SLVT, and the H-tree's branch buffers over early tiles go to RVT unless a
+tile pin below would then pass 245 ps (none in run r37); in the tile, the leaf buffers at the two ends of the lane skew group
 go to SLVT or RVT (five in run r24), and the hold ECO moves flops on short
 paths to RVT.
 
-.. list-table:: Static IR drop (run r36, sign-off's ir at each level and
+.. list-table:: Static IR drop (run r37, sign-off's ir at each level and
    their sum from ``make check-physical``)
    :header-rows: 1
    :widths: 25 25 25 25
@@ -1232,12 +1229,12 @@ paths to RVT.
      - 0.297%
      - 1%
    * - ``ipe_top``
-     - 0.712%
-     - 1.846%
+     - 0.859%
+     - 1.845%
      - 2%
    * - Sum
-     - 1.030%
-     - 2.144%
+     - 1.178%
+     - 2.142%
      - 3%
 
 The top's VSS drop is 2.6 times its VDD drop, although both rails carry the
@@ -1311,14 +1308,13 @@ each run.
 RTL freeze
 ==========
 
-The RTL is frozen at commit f5bc403, the last commit that changed
-``rtl/``. The tile's full pass (run r10, SIGNOFF PASS) was built from it.
-The top's clock tree was built from it too, and its misses there (clock
-arrival and skew, and one scan input wired across the die) come from the
-clock tree and the scan stitching, not from the RTL. Coverage of the frozen
-RTL is 100% of lines and 97.7% of branches in the tile (run r10) and 98.7%
-of lines and 98.1% of branches in the top (CI step ``top_bench``), against
-90% for each.
+The RTL is frozen at commit 9f2fe9b, the last commit that changed
+``rtl/``. It mends the pair buffer's capture while every entry is valid and
+the register acknowledge during a core reset, and run r37 built both levels
+from it. The tile's RTL is the same as at the first freeze (commit
+f5bc403). Coverage of the frozen RTL is 100% of lines and 97.7% of branches
+in the tile and 98.7% of lines and 98.1% of branches in the top (run
+r37), against 90% for each.
 
 After the freeze, a change to ``rtl/`` must name in its commit message the
 report, review finding or failing test that calls for it. A change asked for

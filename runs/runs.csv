@@ -50,3 +50,5 @@ r35,2026-12-25,fc02647 (make signoff from an empty build),ipe_tile,whole sign-of
 r35,2026-12-25,fc02647 (make signoff from an empty build),ipe_top,routed and final in 2 h 31 min with sign-off and checks; sign-off OPEN on the parasitics tool row alone; flat skew 101.1 ps at SS (a miss); model against flat and scan flush pass,+0.0223,0.000,+0.0024 FF,0,0,7819,,r35_release_1_0.rst
 r36,2026-12-25,975b68f (make signoff from an empty build; release 1.0),ipe_tile,whole sign-off (SIGNOFF PASS),+0.0073,0.000,+0.0060 FF,,0,3310,,r35_release_1_0.rst
 r36,2026-12-25,975b68f (make signoff from an empty build; release 1.0),ipe_top,routed and final in 2 h 40 min with sign-off and checks; sign-off OPEN on the parasitics tool row alone; flat timing passes (skew 98.2 ps at SS); model against flat and scan flush pass,+0.0188,0.000,+0.0029 FF,0,0,7823,,r35_release_1_0.rst
+r37,2026-12-26,0d3dc75 (make signoff from an empty build; tile sign-off again at 635d715 with the new bench),ipe_tile,whole sign-off (SIGNOFF PASS),+0.0094,0.000,+0.0061 FF,,0,3310,,r37_issue25_rebuild.rst
+r37,2026-12-26,0d3dc75 (make signoff from an empty build; top sign-off and checks at 1774159 with the same flow inputs; release 1.1),ipe_top,routed and final in 5 h 38 min with sign-off and checks; sign-off OPEN on the parasitics tool row alone; flat timing passes in func and shift with every register clocked (skew 84.8 ps at SS); model against flat and scan flush pass,+0.0198,0.000,+0.0055 FF,0,0,7828,,r37_issue25_rebuild.rst
