@@ -302,7 +302,11 @@ top's registers at 422.2 to 507.0 ps (mean 467.9) at SS and 263.1 to 320.0
 ps (mean 292.3) at FF, the SRAMs' clock pins at 430.8 to 466.5 and 268.8 to
 290.4 ps, ``reg_clk`` at 41.0 to 45.9 and 24.4 to 28.0 ps, and no tile
 input edge over 224 ps (worst 183.1 ps at SS, at
-``g_tile[7].u_tile/scan_en``). @@HANDOFF@@
+``g_tile[7].u_tile/scan_en``). ``make ipe_top-macro`` ran beside the sign-off, and ``make handoff RUN=r37``
+then gathered 28 files (698.2 MB) in build/handoff with their manifest; the
+manifest marks the tree as changed, since the run rewrote
+``flow/ipe_top/scan_chains.tsv`` and ``runs/signoff.csv`` in the
+checkout.
 
 Layout of r37
 -------------

@@ -34,7 +34,7 @@ checkout moved to commit 635d715 before the tile's sign-off and to commit
 1774159 before the top's sign-off and the project's checks; those commits
 change only the testbench, the checks, the tests and the documents, so
 every flow stage read the same inputs. It gave SIGNOFF PASS for the tile, SIGNOFF OPEN for the top on the parasitics 'tool:' row alone, and a pass from every project check. `make handoff RUN=r37`
-gathered its views with their manifest; `doc/integration.rst` tells chip
+gathered its 28 views (698.2 MB) with their manifest; `doc/integration.rst` tells chip
 integration how to use them. Release 1.1 is the commit that records the
 run. No ECO or metal-change script of release 1.0 is left out of the new
 layout: r37 ran every ECO stage of the flow.
