@@ -133,6 +133,10 @@ Known weaknesses that are not fixed:
   The repeated lane blocks in `rtl/ipe_tile.sv` and the counter halves in
   `rtl/ipe_update_sequencer.sv` stay, since the RTL is frozen at commit
   9f2fe9b.
+- In the bench test `pair_buffer_full`, the check that `md_ready` stays low
+  for at least 12 cycles while a ninth pair waits also passes on the RTL
+  before the fix; the burst comparison and the `EDGE` reads are what catch
+  the lost quote.
 - DRC runs on 244 of the top's 1,219 windows. The SRAMs have a typical timing
   view only (derated 10%) and no layout, so paths through them and their
   power are estimates.
