@@ -19,8 +19,9 @@ You set the strip length with the parameter ``MONTHS``. It is 16 as built,
 it must be even because the tiles stand in two rows, and 12 or 14 are
 accepted. Every figure below is given for 16 and scales with it.
 
-Release 1.1 is built and signed off by run r37, one ``make signoff`` from
-an empty build (``runs/r37_issue25_rebuild.rst``).
+Release 1.1 is built by run r37, one ``make signoff`` from an empty build,
+which signs off the tile and leaves the top SIGNOFF OPEN on the parasitics
+'tool:' row (``runs/r37_issue25_rebuild.rst``).
 
 .. list-table:: Names
    :header-rows: 1
@@ -514,16 +515,15 @@ timeline, and a pair quoted throughout a recompute is sent several times.
 No requirement sets the rate. With n = 2 and no register reads it depends
 on the traffic:
 
-- One pair quoted in every cycle, for example (9, 14), is sent four times
-  in one timeline, in slots 10, 16, 21 and 26. The quote after the last of
-  these lane reads finds no slot and closes the cut, and the quotes after
-  it coalesce into the next timeline. The four lane reads take four port
-  cycles and no beat is decided in cycle 0, so the engine takes
-  40 - 4 - 1 = 35 beats in each recompute.
-- Two or three pairs quoted in every cycle give about 28 beats in each
-  recompute.
-- With ``MONTHS`` = 12, whose two-sweep recompute lasts 30 cycles, one
-  pair gives 27 beats and six pairs about 19.
+- One pair quoted in every cycle is sent as often as its window allows.
+  (9, 14), for example, is sent four times in one timeline, in slots 10,
+  16, 21 and 26. The quote after the last of these lane reads finds no slot
+  and closes the cut, and the quotes after it coalesce into the next
+  timeline. The four lane reads take four port cycles and no beat is
+  decided in cycle 0, so the engine takes 40 - 4 - 1 = 35 beats in each
+  recompute. Over all pairs, one pair gives 31 to 37 beats, and 23 to 27
+  with ``MONTHS`` = 12, whose two-sweep recompute lasts 30 cycles.
+- Each further pair quoted in every cycle adds its own sends.
 - Traffic that quotes a new pair in every beat costs two port cycles a
   beat and gives at most 20 beats in each recompute, so the 31-slot bound
   is never reached.
