@@ -162,6 +162,7 @@ PyPI packages that the checks import.
 | `make flat-timing`, `make model-vs-flat` | flat timing of the engine at SS and FF in both modes, and the tile's models against it |
 | `make scan-flush-tile`, `make scan-flush-top`, `make check-physical` | the project's own checks of the final netlists and layouts |
 | `make model` | Murphi models of the update order (outside CI) |
+| `python3 scripts/repeated_pair_rate.py` | after `make bench-top`: the beats taken in each recompute when fixed pairs are quoted in every cycle, at `MONTHS` = 16 and 12 (`runs/repeated_pair_rate.rst`; outside CI) |
 
 Each stage saves its database under `build/` and is redone when the content of
 its inputs changes. `make help` lists the rest.
@@ -176,6 +177,6 @@ its inputs changes. `make help` lists the rest.
 | flow/ | ORFS synthesis settings and the Tcl stages of both levels |
 | signoff/ | sign-off configuration, locked limits and pending rows |
 | designs/ | design description of each level |
-| scripts/ | the project's checks and the steps of `make ci` and `make signoff` |
+| scripts/ | the project's checks, the rate measurement and the steps of `make ci` and `make signoff` |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | run table, run records and layout pictures |
