@@ -155,7 +155,7 @@ PyPI packages that the checks import.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks, and the test command that CI runs, in three groups of steps side by side: model tests, both levels' design and bench checks, the four-state check, the top's coverage and mutants, the tile through placement with its flow gates and floorplan check, early sign-off of both levels |
+| `make ci` | the landing checks, and the test command that CI runs, in three groups of steps side by side: model tests, both levels' design and bench checks, the four-state check, the top's coverage and mutants, the tile through placement with its flow gates and floorplan check, early sign-off of both levels (12 min 7 s from a clean clone at commit dd24a3e, `THREADS=8`, on 15 cores at 2.0 GHz) |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, scan flush, flat timing, the tile models against flat timing and the physical checks (about five and a half hours on 15 cores at 2.0 GHz) |
 | `make handoff RUN=rNN` | after `make signoff`: the views of both levels and their manifest in `build/handoff` |
 | `make ipe_tile-place`, `make ipe_top-place` | one level through placement; `-cts`, `-grt`, `-route` and `-gds` go further |
