@@ -30,35 +30,6 @@ finish() {
   [ "$failed" -eq 0 ]
 }
 
-# Run one step beside the next ones; wait_steps counts it
-background_pids=()
-background_names=()
-background_step() {
-  local name="$1"
-  mkdir -p "$step_logs"
-  echo "$step_prefix: step $name started in the background"
-  ( passed=0; failed=0; failed_steps=(); step "$@" > "$step_logs/$name.summary" 2>&1; [ "$failed" -eq 0 ] ) &
-  background_pids+=("$!")
-  background_names+=("$name")
-}
-
-# Wait for the background steps and count them
-wait_steps() {
-  local index
-  for index in "${!background_pids[@]}"; do
-    local name="${background_names[$index]}"
-    if wait "${background_pids[$index]}"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-      failed_steps+=("$name")
-    fi
-    cat "$step_logs/$name.summary"
-  done
-  background_pids=()
-  background_names=()
-}
-
 # Run a function that runs several steps, beside the next ones; wait_groups counts its steps
 group_pids=()
 group_names=()
@@ -100,4 +71,13 @@ wait_groups() {
   done
   group_pids=()
   group_names=()
+}
+
+# Run one step beside the next ones; wait_steps counts it
+background_step() {
+  background_group "$1" step "$@"
+}
+
+wait_steps() {
+  wait_groups
 }
