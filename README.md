@@ -140,8 +140,10 @@ Known weaknesses that are not fixed:
 - DRC runs on 244 of the top's 1,219 windows. The SRAMs have a typical timing
   view only (derated 10%) and no layout, so paths through them and their
   power are estimates.
-- The top's chain stage writes `flow/ipe_top/scan_chains.tsv` into the
-  checkout, so a build from a checkout whose table differs leaves it changed.
+- The chain stages of both levels write `flow/ipe_tile/scan_chains.tsv`
+  and `flow/ipe_top/scan_chains.tsv` into the checkout (the tile's in
+  `make ci` too), so a build whose chains differ from the committed tables
+  leaves them changed.
 
 ## Tools
 
